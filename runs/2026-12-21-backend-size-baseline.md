@@ -17,5 +17,8 @@ LUTs of its two RAM slices and the two of the slice that holds its write port.
 A tenth of this baseline is 569 LUT sites and 358 flip-flops, so repeat-table mode may bring the two units to at
 most 6,268 LUT sites and 3,939 flip-flops, with no block RAM or multiplier added. The requirements' table gives
 the two units 5,200 LUTs per lane, a tenth of which is 520; the added LUT sites are reported against that figure
-too. The encoder's count includes its seven block RAMs' neighbours only as logic: the three state tables and
-four staging RAMs are the DP16KD column.
+too. The encoder's seven block RAMs are its three state tables and four bitstream staging RAMs.
+
+The figures are kept in `runs/2026-12-21-backend-size-baseline.json`, and
+`python3 scripts/backend_size.py --out build/backend_size/now --baseline runs/2026-12-21-backend-size-baseline.json`
+measures the current RTL against them and fails above the limits.

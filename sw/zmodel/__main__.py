@@ -18,6 +18,8 @@ def main(argv=None):
     compress_command.add_argument("--trace", metavar="TRACE.jsonl", help="write one JSON record per block")
     compress_command.add_argument("--allow-any-size", action="store_true",
                                   help="accept objects outside 4,096..1,048,576 bytes")
+    compress_command.add_argument("--repeat-tables", choices=("on", "off"), default="on",
+                                  help="let a block repeat the previous block's tables (default on)")
 
     hash_command = commands.add_parser("xxh64", help="print the XXH64 of a file with seed 0")
     hash_command.add_argument("file")
@@ -27,7 +29,8 @@ def main(argv=None):
         with open(arguments.input, "rb") as handle:
             data = handle.read()
         try:
-            frame, trace = compress_with_trace(data, arguments.allow_any_size)
+            frame, trace = compress_with_trace(data, arguments.allow_any_size,
+                                               arguments.repeat_tables == "on")
         except ValueError as error:
             print(f"zmodel: {error}", file=sys.stderr)
             return 1

@@ -15,6 +15,12 @@ RAW_BLOCK = 0
 COMPRESSED_BLOCK = 2
 MODE_RLE = 1
 MODE_FSE = 2
+MODE_REPEAT = 3
+
+# Cost estimate of a table in 1/16 bits: log2(n) is the bit position of n's leading one plus
+# LOG2_FRACTION of the four bits below it, round(16 * log2(1 + m / 16)).
+FRACTION_BITS = 4
+LOG2_FRACTION = (0, 1, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 15)
 
 CODE_TYPES = (("ll", LL_MAX_LOG), ("of", OF_MAX_LOG), ("ml", ML_MAX_LOG))
 
@@ -49,8 +55,34 @@ def literals_of(data, block):
     return b"".join(pieces)
 
 
-def encode_block(data, block, committed, last):
-    """Code one block; return (block bytes, committed history after it, trace fields)."""
+def log2_fixed(count):
+    """log2 of a normalized count in 1/16 bits."""
+    position = count.bit_length() - 1
+    mantissa = ((count << FRACTION_BITS) >> position) & ((1 << FRACTION_BITS) - 1)
+    return (position << FRACTION_BITS) + LOG2_FRACTION[mantissa]
+
+
+def sequence_cost(histogram, counts, table_log):
+    """Estimated state bits of a block's symbols under a table, in 1/16 bits, initial state included."""
+    whole = table_log << FRACTION_BITS
+    return whole + sum(count * (whole - log2_fixed(counts[symbol]))
+                       for symbol, count in enumerate(histogram) if count)
+
+
+def can_repeat(histogram, held):
+    """True when every symbol present in the block has a nonzero count in the held table."""
+    _, counts = held
+    return all(symbol < len(counts) and counts[symbol] for symbol, count in enumerate(histogram) if count)
+
+
+def encode_block(data, block, committed, last, records=None, repeat_tables=False, force=None):
+    """Code one block; return (block bytes, committed history after it, trace fields, records after it).
+
+    records maps each code to the held (table_log, counts) that the decoder can repeat, or None.
+    force, where given, maps a code to True or False and overrides the repeat decision of a code
+    that could repeat; it serves only the check of the estimate.
+    """
+    records = dict(records) if records else {"ll": None, "of": None, "ml": None}
     raw_size = block.close - block.start
     literals = literals_of(data, block)
 
@@ -81,6 +113,7 @@ def encode_block(data, block, committed, last):
         "table_descriptions": {"ll": None, "of": None, "ml": None},
         "bitstream": None,
         "compressed_size": None,
+        "costs": {"ll": None, "of": None, "ml": None},
     }
 
     body = None
@@ -100,12 +133,28 @@ def encode_block(data, block, committed, last):
                 fields["normalized"][name] = present[0]
             else:
                 table_log, counts = normalize(histogram, max_log, nb_seq)
-                modes[name] = MODE_FSE
-                tables[name] = decoding_table(counts, table_log)
                 description = describe(counts, table_log)
-                fields["modes"][name] = "fse"
-                fields["table_logs"][name] = table_log
+                held = records[name]
+                repeat = False
+                if repeat_tables and held is not None and can_repeat(histogram, held):
+                    held_cost = sequence_cost(histogram, held[1], held[0])
+                    new_cost = (len(description) << (3 + FRACTION_BITS)) + sequence_cost(histogram, counts, table_log)
+                    fields["costs"][name] = [held_cost, new_cost]
+                    repeat = held_cost <= new_cost
+                    if force is not None and name in force:
+                        repeat = force[name]
                 fields["normalized"][name] = counts
+                if repeat:
+                    modes[name] = MODE_REPEAT
+                    tables[name] = decoding_table(held[1], held[0])
+                    description = b""
+                    fields["modes"][name] = "repeat"
+                    fields["table_logs"][name] = held[0]
+                else:
+                    modes[name] = MODE_FSE
+                    tables[name] = decoding_table(counts, table_log)
+                    fields["modes"][name] = "fse"
+                    fields["table_logs"][name] = table_log
             fields["table_descriptions"][name] = description.hex()
             descriptions.append(description)
 
@@ -116,16 +165,26 @@ def encode_block(data, block, committed, last):
         fields["compressed_size"] = len(body)
 
     # raw fallback
+    # A raw block leaves the decoder's tables alone, but a table built for it has replaced the
+    # encoder's, so that code can no longer repeat.
     if body is None or len(body) >= raw_size:
         fields["raw"] = True
         emitted = block_header(raw_size, RAW_BLOCK, last) + data[block.start:block.close]
         after = committed
+        for name, mode in fields["modes"].items():
+            if mode == "fse":
+                records[name] = None
     else:
         fields["raw"] = False
         emitted = block_header(len(body), COMPRESSED_BLOCK, last) + body
         after = history
+        for name, mode in fields["modes"].items():
+            if mode == "fse":
+                records[name] = (fields["table_logs"][name], fields["normalized"][name])
+            elif mode == "rle":
+                records[name] = None
     fields["offsets"] = offsets
-    return emitted, after, fields
+    return emitted, after, fields, records
 
 
 def _check_size(size, allow_any_size):
@@ -133,7 +192,7 @@ def _check_size(size, allow_any_size):
         raise ValueError(f"object size {size} outside {MIN_OBJECT}..{MAX_OBJECT}")
 
 
-def _compress(data, allow_any_size, want_trace):
+def _compress(data, allow_any_size, want_trace, repeat_tables):
     data = bytes(data)
     size = len(data)
     _check_size(size, allow_any_size)
@@ -149,9 +208,10 @@ def _compress(data, allow_any_size, want_trace):
             trace.append(_empty_record(empty))
 
     committed = INITIAL_HISTORY
+    records = None
     for index, block in enumerate(blocks):
         last = index == len(blocks) - 1
-        emitted, after, fields = encode_block(data, block, committed, last)
+        emitted, after, fields, records = encode_block(data, block, committed, last, records, repeat_tables)
         pieces.append(emitted)
         if want_trace:
             trace.append(_record(index, block, size, last, committed, emitted, fields))
@@ -183,6 +243,7 @@ def _record(index, block, size, last, committed, emitted, fields):
         "table_descriptions": fields["table_descriptions"],
         "bitstream": fields["bitstream"],
         "compressed_size": fields["compressed_size"],
+        "costs": fields["costs"],
         "raw": fields["raw"],
         "block": emitted.hex(),
     }
@@ -207,16 +268,17 @@ def _empty_record(emitted):
         "table_descriptions": dict(nothing),
         "bitstream": None,
         "compressed_size": None,
+        "costs": dict(nothing),
         "raw": True,
         "block": emitted.hex(),
     }
 
 
-def compress(data, allow_any_size=False):
+def compress(data, allow_any_size=False, repeat_tables=True):
     """Zstandard frame of one object."""
-    return _compress(data, allow_any_size, False)[0]
+    return _compress(data, allow_any_size, False, repeat_tables)[0]
 
 
-def compress_with_trace(data, allow_any_size=False):
+def compress_with_trace(data, allow_any_size=False, repeat_tables=True):
     """Zstandard frame of one object and one trace record per block."""
-    return _compress(data, allow_any_size, True)
+    return _compress(data, allow_any_size, True, repeat_tables)

@@ -85,6 +85,7 @@ module supervisor #(
   // Inputs into the oscillator domain
   logic       lock_sync;
   logic       link_reset_n_sync;
+  logic       loss_now;
   logic       rx_trained_sync;
   logic       link_up_sync;
   logic [2:0] soft_reset_sync;
@@ -92,13 +93,27 @@ module supervisor #(
   logic       irq_link_sync;
 
   cdc_sync #(
-    .WIDTH(4)
+    .WIDTH(3)
   ) level_crossing (
     .clk(clk_osc),
     .reset(reset_osc),
-    .d({pll_lock, sb_link_reset_n, rx_trained, link_up}),
-    .q({lock_sync, link_reset_n_sync, rx_trained_sync, link_up_sync})
+    .d({pll_lock, rx_trained, link_up}),
+    .q({lock_sync, rx_trained_sync, link_up_sync})
   );
+
+  // The link reset pin is synchronized in its own two flops, the first of them in the pin's I/O
+  // cell, so that no fabric wire from the pad counts against the Sideband section's 100 ns.
+  (* syn_useioff *) logic link_reset_n_pin;
+
+  always_ff @(posedge clk_osc or posedge reset_osc) begin
+    if (reset_osc) begin
+      link_reset_n_pin  <= 1'b0;
+      link_reset_n_sync <= 1'b0;
+    end else begin
+      link_reset_n_pin  <= sb_link_reset_n;
+      link_reset_n_sync <= link_reset_n_pin;
+    end
+  end
 
   cdc_sync #(
     .WIDTH(5)
@@ -337,7 +352,7 @@ module supervisor #(
       epoch      <= epoch + 1'b1;
       cause_open <= 1'b0;
       if (cause_open || board_event) cause <= loss_cause;
-    end else if (sb_link_up) begin
+    end else if (link_up_sync && !loss_now) begin
       cause_open <= 1'b1;
     end
   end
@@ -353,7 +368,6 @@ module supervisor #(
 
   logic [HOLD_BITS-1:0] hold_count;
   logic                 link_hold;
-  logic                 loss_now;
   logic                 rx_hold_request;
 
   always_ff @(posedge clk_osc or posedge reset_osc) begin
@@ -542,17 +556,25 @@ module supervisor #(
   );
 
   // Sideband outputs. Both link outputs fall in the cycle a loss is declared.
+  // The two link outputs are registered in their I/O cells. An I/O cell's flop drives only its
+  // pad, so the cause above opens on the flop's input, in the cycle the pin rises.
+  (* syn_useioff *) logic rx_trained_pin;
+  (* syn_useioff *) logic link_up_pin;
+
   always_ff @(posedge clk_osc or posedge reset_osc) begin
     if (reset_osc) begin
-      sb_rx_trained <= 1'b0;
-      sb_link_up    <= 1'b0;
-      sb_irq_n      <= 1'b1;
+      rx_trained_pin <= 1'b0;
+      link_up_pin    <= 1'b0;
+      sb_irq_n       <= 1'b1;
     end else begin
-      sb_rx_trained <= rx_trained_sync && !loss_now;
-      sb_link_up    <= link_up_sync && !loss_now;
-      sb_irq_n      <= !((fault != '0 && irq_fault_enable_sync) || irq_link_sync);
+      rx_trained_pin <= rx_trained_sync && !loss_now;
+      link_up_pin    <= link_up_sync && !loss_now;
+      sb_irq_n       <= !((fault != '0 && irq_fault_enable_sync) || irq_link_sync);
     end
   end
+
+  assign sb_rx_trained = rx_trained_pin;
+  assign sb_link_up    = link_up_pin;
 
   // Loss counters, cleared by the board reset alone. A board reset is not counted, because
   // it clears the counts, and configuration is no loss, so causes 0 and 12 keep no count.

@@ -4,9 +4,18 @@
 # columns holds about 17 of them per row. The match finder's 24 RAMs fit in the rows at Y 22 and 46, and keeping its
 # logic between them stops the placer from stretching the parse loop over the stripe's whole height, as it did in
 # run 4. The core-side logic, host link and registers are left free, because they talk to all three lanes and to
-# both link banks.
+# both link banks, except for two groups below.
+#
+# Each lane's reset leaves the core reset synchronizer through a last-stage flop of its own, and that flop goes in its
+# lane's stripe, because the reset feeds the lane's start logic and its wire across the device set the core clock in
+# the release run. The dispatcher and its input FIFO RAM share a box in the middle of the device by the block RAM rows
+# at Y 46 and 70, because the placer once put the RAM 60 rows from the logic that addresses it.
 STRIPES = {"lanes[0].compress.": (1, 41), "lanes[1].compress.": (42, 83), "lanes[2].compress.": (84, 125)}
 FINDER_ROWS = (0, 58)
+RESET_COPIES = {"watch.core_reset_sync.copies[1].hold_sync": "lanes[0].compress.",
+                "watch.core_reset_sync.copies[2].hold_sync": "lanes[1].compress.",
+                "watch.core_reset_sync.copies[3].hold_sync": "lanes[2].compress."}
+DISPATCHER = ("fabric.dispatch.", (50, 40, 90, 80))
 
 counts = {}
 for prefix, (left, right) in STRIPES.items():
@@ -14,10 +23,26 @@ for prefix, (left, right) in STRIPES.items():
     ctx.createRectangularRegion(prefix + "finder.", left, FINDER_ROWS[0], right, FINDER_ROWS[1])
     counts[prefix] = counts[prefix + "finder."] = 0
 
+prefix, (left, top, right, bottom) = DISPATCHER
+ctx.createRectangularRegion(prefix, left, top, right, bottom)
+counts[prefix] = 0
+
 for name, cell in ctx.cells:
+    region = None
     for prefix in STRIPES:
         if name.startswith(prefix):
             region = prefix + "finder." if name.startswith(prefix + "finder.") else prefix
-            ctx.constrainCellToRegion(name, region)
-            counts[region] += 1
+    if name.startswith(DISPATCHER[0]):
+        region = DISPATCHER[0]
+    if name in RESET_COPIES:
+        region = RESET_COPIES[name]
+        counts[name] = 1
+    if region is not None:
+        ctx.constrainCellToRegion(name, region)
+        counts[region] += 1
+
+# A renamed cell would leave its group free without a word, so every group must have found its cells.
+missing = [group for group, count in counts.items() if count == 0]
+if missing:
+    raise RuntimeError("floorplan: no cells matched " + ", ".join(missing))
 print("floorplan: " + ", ".join(f"{region} {count} cells" for region, count in counts.items()))

@@ -249,8 +249,8 @@ Table log and normalization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A code type with only one symbol present is sent in RLE mode, because the format forbids FSE_Compressed_Mode with a
-single symbol. Otherwise it is sent in FSE_Compressed_Mode with a table normalized by our own rule. Predefined and
-repeat modes are never used.
+single symbol. Otherwise it is sent in FSE_Compressed_Mode with a table normalized by our own rule, or in Repeat_Mode
+with the table of the block before when repeat-table mode allows it (see below). Predefined_Mode is never used.
 
 For a code type with P >= 2 symbols present and a maximum table log M (9 for literal lengths, 9 for match lengths,
 8 for offsets), the table log and counts are:
@@ -273,7 +273,9 @@ Table description and spread
 The counts are written as the format's FSE Table Description, symbol 0 upward to the last present symbol, with the
 zero-repeat flags wherever the format calls for them, and padded to a whole byte. Symbols are spread into the
 decoding table with the format's step ``(S >> 1) + (S >> 3) + 3``, and the decoding table's Number_of_Bits and
-Baseline follow from the format's section "From normalized distribution to decoding tables".
+Baseline follow from the format's section "From normalized distribution to decoding tables". The counts and the
+description are worked out for every code with two or more symbols present, also for a code that then repeats,
+because the repeat decision needs both.
 
 Encoding
 ~~~~~~~~
@@ -288,7 +290,8 @@ Bits are packed from the least significant end of a little-endian stream, in thi
 #. For the last sequence, its extra bits: literal length, match length, offset.
 #. For each earlier sequence, last to first: the state moves for offset, match length and literal length, then the
    extra bits for literal length, match length and offset.
-#. The final states in table-log bits: match length, offset, literal length.
+#. The final states in table-log bits: match length, offset, literal length. For a repeated code this is the held
+   table's log, not the log the block's own histogram would give.
 #. A single 1 bit, then zeros up to the byte boundary.
 
 A decoder that reads this stream backward by the format's section "Decoding Sequences" gets every sequence in
@@ -330,15 +333,18 @@ state. Since P < 2n, the regions of one code fit in 1,024 entries, and any place
    ======  =====  ================================================================
 
 Only entries of present symbols are read, so the tables are never cleared between blocks, and they must not be
-written while the encoder is busy. The encoder's unit testbench builds them in ``tb/encoder/enc_tables.py`` and
-checks every state and symbol against the model's decoding table.
+written while the encoder is busy. A repeated code's symbol and state tables are left as the last build wrote them,
+and the encoder runs that code from them with the held table log. The encoder's unit testbench builds the tables in
+``tb/encoder/enc_tables.py`` and checks every state and symbol against the model's decoding table.
 
 Block layout and the raw fallback
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A compressed block holds, in order: a raw literals section, the Sequences_Section_Header with its modes byte
 (literal lengths, offsets, match lengths, reserved bits zero), the RLE symbol byte or table description of each code
-in that order, and the bitstream. Headers take their smallest form.
+in that order, and the bitstream. Each two-bit field of the modes byte is 1 for RLE, 2 for a new table and 3 for a
+repeated table, and a repeated code writes nothing between the header and the bitstream. Headers take their
+smallest form.
 
 .. table:: Header sizes
 
@@ -364,13 +370,154 @@ Content checksum
 XXH64 with seed 0 runs over the object as the lane takes it in, one byte per cycle, on four accumulators as the
 xxHash fast digest algorithm describes. The frame keeps its low 32 bits.
 
+Repeat-table mode
+-----------------
+
+In repeat-table mode a compressed block may reuse, for each of its three codes separately, the table that the
+decoder holds from the previous compressed block of the same frame. This is the format's Repeat_Mode (section
+"Sequences Section", "Symbol compression modes"). A repeat saves the code's table description. The three
+descriptions of a block take 24 to 63 bytes in the model's frames of the 1 MB text, logs and database objects with
+the mode off. How much of that is saved depends on how often every symbol of a block has a count in the previous
+block's table, which is most of the time in logs and about half the time in database pages. A 4 KB object is a
+single block and never changes. The compression ratios document gives both settings on every test object. With the
+mode off every frame is exactly as in release 1.0.
+
+Held tables
+~~~~~~~~~~~
+
+For each code the back end keeps a record of the table that the decoder holds. A record is either empty or holds
+the table log and normalized counts of that table. A code may repeat only while the encoder's own table for it is
+exactly the decoder's previous table, which gives these rules.
+
+.. table:: Record of a code after each event
+
+   ======================================================================  ============================
+   Event                                                                   Record
+   ======================================================================  ============================
+   First block of a frame, before it is coded                              empty
+   Block sent compressed with a new table for the code                     log and counts of that table
+   Block sent compressed with the code in RLE mode                         empty
+   Block sent compressed with the code repeated                            unchanged
+   Block sent raw, after its build wrote a new table for the code          empty
+   Block sent raw with the code repeated or in RLE mode, or with no table  unchanged
+   ======================================================================  ============================
+
+The raw rows are the ones to watch. A raw block leaves the decoder's tables alone, but a new table built for it has
+already replaced the encoder's, so that code cannot repeat until it gets a new table again. The format would also
+let a code repeat after an RLE block, repeating the RLE symbol, but that saves a single byte and we never do it.
+
+Decision
+~~~~~~~~
+
+A code with one symbol present goes in RLE mode as before and never repeats. For every other code the new table
+(log L, counts n) and its description of D bytes are worked out as before, and the code repeats when all of these
+hold:
+
+#. the block's descriptor has ``repeat_mode`` set,
+#. the code's record is not empty,
+#. every symbol present in the block has a nonzero held count (a symbol above the held table's last symbol counts
+   as zero),
+#. the held cost is not larger than the new cost.
+
+The costs estimate the state bits of the block's symbols in sixteenths of a bit. A symbol with count n in a table
+of log L costs about L - log2(n) bits each time it occurs, and the initial state costs L bits. With h the block's
+histogram of the code:
+
+.. code-block:: text
+
+   sequence_cost(h, counts, L) = 16 L + sum over present s of h[s] * (16 L - log2_fixed(counts[s]))
+   held_cost = sequence_cost(h, held counts, held log)
+   new_cost  = 128 D + sequence_cost(h, n, L)
+
+The term 128 D is the description's exact size, 8 D bits in sixteenths. Extra bits of lengths and offsets are the
+same either way and are left out.
+
+``log2_fixed(n) = 16 e + LOG2_FRACTION[m]``, where ``e = bitlength(n) - 1`` is the position of n's leading one and
+``m = ((n << 4) >> e) & 15`` is the four bits below it, filled with zeros when n < 16. The fraction table is
+``round(16 * log2(1 + m / 16))``:
+
+.. table:: LOG2_FRACTION
+
+   ========  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+   m         0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15
+   ========  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+   fraction  0   1   3   4   5   6   7   8   9   10  11  12  13  14  15  15
+   ========  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+Every count is at most 512 and L at most 9, so ``16 L - log2_fixed(n)`` is 0 to 144 and fits 8 bits. A histogram
+entry is at most 1,024 (11 bits), and each cost stays below 2**18.
+
+Take a literal-length code with symbols 0 to 3 present, h = (10, 6, 3, 1), so nbSeq = 20, and a held table of log 5
+with counts (14, 10, 6, 2). The new table also has L = 5, and the normalization gives (16, 9, 5, 2), described in
+the 3 bytes ``10 d5 03``. For the count 10, e = 3 and m = (160 >> 3) & 15 = 4, so log2_fixed(10) = 48 + 5 = 53,
+close to 16 log2(10) = 53.2. Doing the same for every count:
+
+.. table:: Worked example
+
+   ======  ====  ==========  ===================  =========  ===================
+   Symbol  h     Held count  16 L - log2_fixed    New count  16 L - log2_fixed
+   ======  ====  ==========  ===================  =========  ===================
+   0       10    14          80 - 61 = 19         16         80 - 64 = 16
+   1       6     10          80 - 53 = 27         9          80 - 51 = 29
+   2       3     6           80 - 41 = 39         5          80 - 37 = 43
+   3       1     2           80 - 16 = 64         2          80 - 16 = 64
+   ======  ====  ==========  ===================  =========  ===================
+
+The held cost is 80 + 190 + 162 + 117 + 64 = 613 and the new cost is 384 + 80 + 160 + 174 + 129 + 64 = 991, so the
+code repeats. The held table costs about 0.4 bit more in states and saves the 24 bits of the description. Had the
+block also held one symbol 4, the held table would have no count for it and the code would take its new table
+whatever the costs.
+
+Coding a repeated code
+~~~~~~~~~~~~~~~~~~~~~~
+
+A repeated code has 3 in its field of the modes byte and writes no description. The encoder runs it on the held
+table: its initial state is the lowest cell of the last sequence's symbol in the held table, and its final state is
+written in the held log's bits. The table builder skips that code's spread and state table, because the encoder's
+tables still hold it. The raw-or-compressed decision then compares the block's size as coded, exactly as before.
+
+The decision needs one pass over the symbols, which gives the description's length and both costs with the three
+codes side by side, each on its own multiplier. It runs after the normalization and before the spread. Since a
+repeated code skips its spread and state table, a repeat only shortens the back end, and the slowest block is one
+whose repeat is rejected. The rate budget books the pass as a line of its own.
+
+Control
+~~~~~~~
+
+.. table:: Mode control
+
+   =================  ============================  ==================================================
+   Name               Place                         Meaning
+   =================  ============================  ==================================================
+   ``repeat_tables``  COMPRESSION (0x09) bit 0, RW  1 turns repeat-table mode on
+   ``repeat_mode``    block descriptor              ``repeat_tables`` as sampled at the object's start
+   ``first_block``    block descriptor              set on the first block of an object
+   =================  ============================  ==================================================
+
+The register bit is 1 after configuration and after every ctrl reset. The match finder samples it when it starts
+an object and writes it, with ``first_block``, into every block descriptor of that object. The back end takes the
+mode from the descriptor of the block it starts, and empties all three records when it starts a block with
+``first_block`` set, also when that block has no sequences. A frame is therefore coded in one mode throughout.
+
+We carry the mode in the descriptor because the ring lets the next object start in the match finder while the back
+end still codes the last blocks of the one before. Suppose object A has two 8 KB blocks of logs and starts with the
+bit set, and the host clears the bit while A is in the lane. When the finder starts object B, A's second block may
+not have reached the back end yet. If the mode were taken and the records cleared when the lane started B, A's
+second block would be coded without repeats, against the model, and the new table it builds could then be repeated
+by B's first block, which a decoder rejects as corrupt. An object aborted with its last block still in the back end
+would do the same. With the mode and the first-block flag in the descriptor, every block is coded by its own
+object's rules.
+
 Model and trace
 ---------------
 
-``python3 -m zmodel compress IN OUT`` writes the frame of one object, and ``--trace FILE`` adds a JSON-lines trace
-with one record per block: its start and close, every sequence with its speculative and committed offset values,
-both histories at the block's start, the histograms, modes, table logs and normalized counts, the compressed size
-and the raw decision. The trace is meant for comparing the RTL unit by unit.
+``python3 -m zmodel compress IN OUT`` writes the frame of one object in repeat-table mode, the register's reset
+setting, and ``--repeat-tables off`` codes it as release 1.0 did. ``--trace FILE`` adds a JSON-lines trace with one
+record per block: its start and close, every sequence with its speculative and committed offset values, both
+histories at the block's start, the histograms, the modes (``rle``, ``fse`` or ``repeat``), table logs and
+normalized counts, the held and new costs of every code that was allowed to repeat (``costs``), the compressed size
+and the raw decision. For a repeated code the table log is the held one and the description is empty, while the
+normalized counts are still the block's own. The trace is meant for comparing the RTL unit by unit.
 
 Rate budget
 -----------

@@ -1,4 +1,8 @@
-"""Every rule of the specification checked on the model's trace, against tests/cases/reference.py."""
+"""Every rule of the specification checked on the model's trace, against tests/cases/reference.py.
+
+The trace is taken with repeat-table mode off, so that every code is checked against its own block's table.
+tests/test_model_repeat.py checks the frames with the mode on against the reference's whole frame.
+"""
 
 import copy
 
@@ -12,6 +16,11 @@ import zmodel
 SMALL = [name for name in generate.CATALOG if name not in generate.LARGE]
 ALL = SMALL + [pytest.param(name, marks=pytest.mark.slow) for name in generate.LARGE]
 KINDS = ("ll", "ml", "of")
+
+
+@pytest.fixture(scope="session")
+def model_run(model_run):
+    return lambda name: model_run(name, repeat_tables=False)
 
 
 def matches(block):
@@ -264,7 +273,7 @@ def test_greedy_parse(model_run, name):
 def test_trace_keys(model_run):
     keys = {"index", "start", "close", "end_cap", "last", "sequences", "spec_history", "committed_history",
             "literals", "histograms", "modes", "table_logs", "normalized", "table_descriptions", "bitstream",
-            "compressed_size", "raw", "block"}
+            "compressed_size", "costs", "raw", "block"}
     for block in model_run("raw_then_repeat")[1]:
         assert set(block) == keys
         for sequence in block["sequences"]:
@@ -283,7 +292,7 @@ def test_constants():
 
 def reference_trace(data):
     """Frame and trace in the model's trace format, built by tests/cases/reference.py alone."""
-    frame, blocks = reference.compress(data, zdec.xxh64)
+    frame, blocks = reference.compress(data, zdec.xxh64, repeat_tables=False)
     trace = []
     for index, block in enumerate(blocks):
         trace.append({

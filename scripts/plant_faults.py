@@ -26,7 +26,7 @@ CHECKS = {
     "constraints": ["python3", "scripts/check_constraints.py"],
     "model": ["python3", "-m", "pytest", "-x", "-q", "-p", "no:cacheprovider", "-m", "not slow",
               "tests/test_model_rules.py", "tests/test_model_frames.py"],
-    "decoder": ["python3", "-m", "pytest", "-x", "-q", "-p", "no:cacheprovider", "tests/test_decoder.py"],
+    "decoder": ["python3", "-m", "pytest", "-x", "-q", "-p", "no:cacheprovider", "tests/test_decoder.py", "tests/test_decoder_repeat.py"],
     "match_finder": ["make", "-s", "-C", "tb/match_finder"],
     "encoder": ["make", "-s", "-C", "tb/encoder"],
     "xxh64": ["make", "-s", "-C", "tb/xxh64"],

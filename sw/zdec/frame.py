@@ -246,7 +246,8 @@ def decode_sequences(block: bytes, position: int, literals: bytes, output: bytea
         count = block[position + 1] + (block[position + 2] << 8) + 0x7F00
         position += 3
 
-    # A zero count ends the section, so any byte after it is rejected.
+    # A zero count ends the section, so any byte after it is rejected. The FSE tables
+    # are left as they are, because Repeat_Mode reaches back to the last block with sequences.
     if count == 0:
         features["sequences none"] += 1
         if position != len(block):

@@ -13,13 +13,13 @@ def pytest_configure(config):
 
 
 @functools.lru_cache(maxsize=None)
-def _model_run(name):
+def _model_run(name, repeat_tables=True):
     import generate
     import zmodel
-    return zmodel.compress_with_trace(generate.case(name))
+    return zmodel.compress_with_trace(generate.case(name), repeat_tables=repeat_tables)
 
 
 @pytest.fixture(scope="session")
 def model_run():
-    """Frame and trace of a catalog case, compressed once per session."""
-    return _model_run
+    """Frame and trace of a catalog case, compressed once per session and mode."""
+    return lambda name, repeat_tables=True: _model_run(name, repeat_tables)

@@ -40,8 +40,8 @@ def test_header_and_checksum(model_run, name):
 @pytest.mark.parametrize("name", SMALL)
 def test_same_frame_as_reference(model_run, name):
     data = generate.case(name)
-    expected, _ = reference.compress(data, zdec.xxh64)
-    assert model_run(name)[0] == expected
+    expected, _ = reference.compress(data, zdec.xxh64, repeat_tables=True)
+    assert model_run(name, True)[0] == expected
 
 
 def test_compress_matches_trace(model_run):

@@ -10,7 +10,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from reference import MAX_DISTANCE, hash4, next_history, offset_value  # noqa: E402
+from reference import (BLOCK_SIZE, HEAD_COUNT, MAX_DISTANCE, hash4, next_history, offset_value,  # noqa: E402
+                       parse, word_at)
 
 SEEDS = {
     "text": 11,
@@ -22,6 +23,7 @@ SEEDS = {
     "block_end": 17,
     "raw_then_repeat": 18,
     "recode_hard": 20,
+    "repeat": 21,
 }
 
 WORDS = (Path(__file__).resolve().parent / "words.txt").read_text().split()
@@ -336,6 +338,221 @@ def raw_then_repeat(size=16384, seed=SEEDS["raw_then_repeat"]):
     return bytes(data)
 
 
+# Repeat-table frames
+
+class _SequenceWriter:
+    """Writes an object sequence by sequence while following the match finder's hash heads and repeat
+    history, so that the parse finds exactly the sequences asked for and no match between them."""
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.data = bytearray()
+        self.heads = [None] * HEAD_COUNT
+        self.history = (1, 4, 8)
+        self.processed = 0
+        self.inside = range(0)
+        self.match_end = 0
+        self.after_match = None
+        self.recent = [1, 4, 8]
+        self.journal = []
+        self.blocks = []
+
+    def _candidates(self, position, stored):
+        end = (position // BLOCK_SIZE + 1) * BLOCK_SIZE
+        if position + 4 > end:
+            return []
+        limit = min(position, MAX_DISTANCE)
+        distances = [self.history[0]]
+        if stored is not None:
+            distances.append((position - stored) & 0xFFFF)
+        word = self.data[position:position + 4]
+        return [distance for distance in distances
+                if 1 <= distance <= limit and self.data[position - distance:position - distance + 4] == word]
+
+    def _advance(self, stop):
+        """Look up and insert each complete position below stop as the match finder does. Returns False
+        where a literal position would find a match, with that position left out."""
+        while self.processed < stop and self.processed + 4 <= len(self.data):
+            position = self.processed
+            index = hash4(word_at(self.data, position))
+            if position not in self.inside and self._candidates(position, self.heads[index]):
+                return False
+            self.journal.append((index, self.heads[index]))
+            self.heads[index] = position & 0xFFFF
+            self.processed += 1
+        return True
+
+    def literals(self, count):
+        for _ in range(count):
+            while True:
+                byte = self.rng.randrange(256)
+                if byte == self.after_match:
+                    continue
+                self.data.append(byte)
+                if self._advance(len(self.data)):
+                    break
+                self.data.pop()
+            self.after_match = None
+
+    def match(self, length, distance):
+        target = len(self.data)
+        source = target - distance
+        end = (target // BLOCK_SIZE + 1) * BLOCK_SIZE
+        if not 4 <= distance <= min(target, MAX_DISTANCE) or target + length > end:
+            return False
+        # A distance near the recent ones could take a repeat code, before or after a raw block.
+        if distance in self.recent or distance + 1 in self.recent:
+            return False
+        if self.data[source] == self.after_match:
+            return False
+        index = hash4(word_at(self.data, source))
+        if self.heads[index] != source & 0xFFFF:
+            return False
+
+        self.journal = []
+        processed = self.processed
+        for offset in range(length):
+            self.data.append(self.data[source + offset])
+        if not self._advance(target) or self._candidates(target, self.heads[index]) != [distance]:
+            for slot, old in reversed(self.journal):
+                self.heads[slot] = old
+            del self.data[target:]
+            self.processed = processed
+            return False
+
+        self.heads[index] = target & 0xFFFF
+        self.processed = target + 1
+        self.inside = range(target + 1, target + length)
+        self._advance(len(self.data))
+
+        literal_length = target - max(self.match_end, target - target % BLOCK_SIZE)
+        value = offset_value(distance, literal_length, self.history)
+        self.history = next_history(self.history, value, literal_length)
+        self.recent = ([distance] + self.recent)[:8]
+        self.match_end = target + length
+        self.after_match = self.data[source + length] if target + length < end else None
+        self.blocks[-1].append((literal_length, length, distance))
+        return True
+
+    def sequence(self, literal_length, match_length, code):
+        self.literals(literal_length)
+        low = max(4, (1 << code) - 3)
+        high = min((2 << code) - 4, len(self.data), MAX_DISTANCE)
+        if low <= high:
+            # random picks first, then a full sweep before giving up
+            distances = list(range(low, high + 1))
+            self.rng.shuffle(distances)
+            for distance in [self.rng.randint(low, high) for _ in range(100)] + distances:
+                if self.match(match_length, distance):
+                    return
+        raise RuntimeError(f"no distance of code {code} fits at {len(self.data)}")
+
+    def block(self, sequences):
+        """One 8 KB block: each sequence in turn once 32 distances of its offset code can reach back, then
+        literals."""
+        start = len(self.data)
+        self.blocks.append([])
+        waiting = list(sequences)
+        while waiting:
+            ready = [item for item in waiting if (1 << item[2]) + 29 <= len(self.data) + item[0]]
+            if not ready:
+                raise RuntimeError(f"no sequence can reach back from {len(self.data)}")
+            waiting.remove(ready[0])
+            self.sequence(*ready[0])
+        if len(self.data) > start + BLOCK_SIZE:
+            raise RuntimeError("sequences overrun the block")
+        self.literals(start + BLOCK_SIZE - len(self.data))
+
+    def finish(self):
+        data = bytes(self.data)
+        parsed = [block["sequences"] for block in parse(data)]
+        if parsed != self.blocks:
+            raise RuntimeError("the parse differs from the written sequences")
+        return data
+
+
+# Every block opens with this sequence. Its literals give the first block fresh words to match.
+LEAD = (1024, 4, 5)
+
+LL_USUAL = {0: 50, 1: 40, 2: 30, 3: 25, 4: 20, 5: 15, 6: 10, 7: 9}
+LL_OTHER = {8: 60, 9: 50, 10: 50, 12: 39}
+ML_USUAL = {4: 50, 5: 40, 6: 30, 8: 30, 12: 25, 20: 24}
+ML_OTHER = {7: 60, 9: 50, 10: 50, 16: 39}
+OF_USUAL = {6: 15, 7: 45, 8: 50, 9: 50, 10: 39}
+OF_OTHER = {11: 110, 12: 89}
+
+
+def _plan(rng, literal_lengths, match_lengths, offset_codes):
+    """LEAD, then sequences that pair the given literal lengths, match lengths and offset codes at random.
+    Each argument maps a value to its count."""
+    columns = []
+    for counts in (literal_lengths, match_lengths, offset_codes):
+        column = [value for value, count in counts.items() for _ in range(count)]
+        rng.shuffle(column)
+        columns.append(column)
+    if len({len(column) for column in columns}) != 1:
+        raise ValueError("the three columns differ in length")
+    return [LEAD] + list(zip(*columns))
+
+
+def _usual(rng):
+    return _plan(rng, LL_USUAL, ML_USUAL, OF_USUAL)
+
+
+def _shifted(rng, counts, moves=6):
+    """A copy of counts with a few occurrences moved between present values."""
+    counts = dict(counts)
+    for _ in range(moves):
+        giver, taker = rng.sample(sorted(counts), 2)
+        if counts[giver] > 2:
+            counts[giver] -= 1
+            counts[taker] += 1
+    return counts
+
+
+def _repeat_object(number, plans):
+    """An object of one block per plan. A plan is a function of the random generator that returns the
+    block's sequences."""
+    rng = random.Random(SEEDS["repeat"] * 100 + number)
+    writer = _SequenceWriter(rng)
+    for plan in plans:
+        writer.block(plan(rng))
+    return writer.finish()
+
+
+def _with(literal_lengths=LL_USUAL, match_lengths=ML_USUAL, offset_codes=OF_USUAL):
+    return lambda rng: _plan(rng, literal_lengths, match_lengths, offset_codes)
+
+
+def _shifted_usual(rng):
+    return _plan(rng, _shifted(rng, LL_USUAL), _shifted(rng, ML_USUAL), _shifted(rng, OF_USUAL))
+
+
+# Each case takes its seed from its place in the table, so new cases go at the end.
+REPEAT_CASES = {
+    "repeat_ll": [_usual, _with(match_lengths=ML_OTHER, offset_codes=OF_OTHER)],
+    "repeat_of": [_usual, _with(literal_lengths=LL_OTHER, match_lengths=ML_OTHER)],
+    "repeat_ml": [_usual, _with(literal_lengths=LL_OTHER, offset_codes=OF_OTHER)],
+    "repeat_all": [_usual, _usual],
+    "repeat_every_block": [_usual, _shifted_usual, _shifted_usual, _shifted_usual, _shifted_usual],
+    # ll 15 falls on a zero count inside the held table, ml 40 beyond its last symbol
+    "repeat_new_symbol": [_usual, _with(literal_lengths={**LL_USUAL, 0: 49, 15: 1},
+                                        match_lengths={**ML_USUAL, 4: 49, 40: 1})],
+    "repeat_rejected": [_with(literal_lengths={0: 150, **{value: 7 for value in range(1, 8)}}),
+                        _with(literal_lengths={7: 150, **{value: 7 for value in range(7)}})],
+    "repeat_after_rle": [_usual, _with(match_lengths={4: 199}), _usual],
+    # The raw blocks hold too few matched bytes to pay for a compressed block.
+    "repeat_after_raw_written": [_usual, lambda rng: [LEAD, (8, 7, 11)], _usual],
+    "repeat_after_raw_kept": [_usual, lambda rng: [LEAD, (2, 4, 11)], _usual],
+    "repeat_after_raw_empty": [_usual, lambda rng: [], _usual],
+    # Literal lengths found by a search over moved counts: the held cost equals the new cost in the first,
+    # and exceeds it by one sixteenth of a bit in the second.
+    "repeat_tie": [_usual, _with(literal_lengths={0: 48, 1: 25, 2: 12, 3: 48, 4: 26, 5: 2, 6: 3, 7: 35})],
+    "repeat_rejected_by_one": [_usual, _with(literal_lengths={0: 49, 1: 24, 2: 14, 3: 46, 4: 31, 5: 1, 6: 1,
+                                                               7: 33})],
+}
+
+
 # Normalization inputs
 
 def normalization_histograms():
@@ -406,6 +623,8 @@ for _back in range(1, 6):
     CATALOG[f"block_end_{_back}"] = functools.partial(block_end_object, _back)
 CATALOG["raw_then_repeat"] = raw_then_repeat
 CATALOG["recode_hard"] = recode_hard
+for _number, (_name, _plans) in enumerate(REPEAT_CASES.items()):
+    CATALOG[_name] = functools.partial(_repeat_object, _number, _plans)
 
 LARGE = [name for name in CATALOG if name.endswith("_1m")]
 

@@ -9,7 +9,7 @@ HEAD_COUNT = 8192
 MAX_LOG = {"ll": 9, "ml": 9, "of": 8}
 SYMBOL_COUNT = {"ll": 36, "ml": 53, "of": 32}
 CODE_ORDER = ("ll", "of", "ml")
-MODE_FIELD = {"rle": 1, "fse": 2}
+MODE_FIELD = {"rle": 1, "fse": 2, "repeat": 3}
 
 MAGIC = bytes([0x28, 0xB5, 0x2F, 0xFD])
 FRAME_HEADER_DESCRIPTOR = 0x84
@@ -309,6 +309,56 @@ def encode_sequences(coded, tables, logs):
     return writer.finish()
 
 
+# Repeat-table estimate
+
+LOG2_FRACTION = (0, 1, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 15)
+
+
+def log2_fixed(value):
+    """log2 of a positive integer in sixteenths of a bit."""
+    exponent = value.bit_length() - 1
+    return (exponent << 4) + LOG2_FRACTION[((value << 4) >> exponent) & 15]
+
+
+def sequence_cost(histogram, counts, log):
+    """Estimated bits of one code's states, in sixteenths, with L bits for the initial state."""
+    cost = log << 4
+    for symbol, occurrences in enumerate(histogram):
+        if occurrences:
+            cost += occurrences * ((log << 4) - log2_fixed(counts[symbol]))
+    return cost
+
+
+def repeat_costs(histogram, held, counts, log, description):
+    """[held_cost, new_cost], or None when the held table cannot code the block."""
+    if held is None:
+        return None
+    held_log, held_counts = held
+    for symbol, occurrences in enumerate(histogram):
+        if occurrences and (symbol >= len(held_counts) or not held_counts[symbol]):
+            return None
+    return [sequence_cost(histogram, held_counts, held_log),
+            (len(description) << 7) + sequence_cost(histogram, counts, log)]
+
+
+def takes_repeat(costs):
+    return costs is not None and costs[0] <= costs[1]
+
+
+def next_records(records, result):
+    """Held table of each code after a block. A raw block leaves a code alone unless its build wrote the
+    code's table, because only then does the encoder's table stop matching the decoder's."""
+    updated = dict(records)
+    for kind, mode in result["modes"].items():
+        if mode == "repeat" or (result["raw"] and mode == "rle"):
+            continue
+        if mode == "fse" and not result["raw"]:
+            updated[kind] = (result["table_logs"][kind], result["normalized"][kind])
+        else:
+            updated[kind] = None
+    return updated
+
+
 # Block and frame layout
 
 def literals_header(count):
@@ -330,13 +380,15 @@ def block_header(last, block_type, size):
     return value.to_bytes(3, "little")
 
 
-def back_end(data, block, ov_list):
-    """Everything the back end derives for one block from its sequences and committed offset values."""
+def back_end(data, block, ov_list, records=None):
+    """Everything the back end derives for one block from its sequences and committed offset values.
+    records holds each code's repeatable table as (log, counts), or None."""
+    records = records or {}
     start, close = block["start"], block["close"]
     sequences = block["sequences"]
     coded = [sequence_codes(ll, ml, value) for (ll, ml, _), value in zip(sequences, ov_list)]
     result = {"histograms": histograms(coded), "modes": {}, "table_logs": {}, "normalized": {},
-              "table_descriptions": {}, "bitstream": None, "compressed_size": None}
+              "table_descriptions": {}, "costs": {}, "bitstream": None, "compressed_size": None}
 
     literals = bytearray()
     position = start
@@ -356,15 +408,25 @@ def back_end(data, block, ov_list):
                 result["modes"][kind] = "rle"
                 result["normalized"][kind] = present[0]
                 result["table_descriptions"][kind] = bytes([present[0]])
+                result["costs"][kind] = None
                 tables[kind] = None
+                continue
+
+            log, counts = normalize(histogram, MAX_LOG[kind], len(sequences))
+            description = table_description(counts, log)
+            costs = repeat_costs(histogram, records.get(kind), counts, log, description)
+            result["normalized"][kind] = counts[:present[-1] + 1]
+            result["costs"][kind] = costs
+            if takes_repeat(costs):
+                log, counts = records[kind]
+                description = b""
+                result["modes"][kind] = "repeat"
             else:
-                log, counts = normalize(histogram, MAX_LOG[kind], len(sequences))
                 result["modes"][kind] = "fse"
-                result["table_logs"][kind] = log
-                result["normalized"][kind] = counts[:present[-1] + 1]
-                result["table_descriptions"][kind] = table_description(counts, log)
-                tables[kind] = decoding_table(counts, log)
-                logs[kind] = log
+            result["table_logs"][kind] = log
+            result["table_descriptions"][kind] = description
+            tables[kind] = decoding_table(counts, log)
+            logs[kind] = log
         bitstream = encode_sequences(coded, tables, logs)
         modes = (MODE_FIELD[result["modes"]["ll"]] << 6) | (MODE_FIELD[result["modes"]["of"]] << 4) \
             | (MODE_FIELD[result["modes"]["ml"]] << 2)
@@ -377,9 +439,10 @@ def back_end(data, block, ov_list):
     return result
 
 
-def compress(data, checksum):
+def compress(data, checksum, repeat_tables=True):
     """Whole frame and per-block records. checksum is an XXH64 function taken from outside."""
     blocks = parse(data)
+    records = {kind: None for kind in CODE_ORDER}
     committed = (1, 4, 8)
     spec = (1, 4, 8)
     out = bytearray(MAGIC + bytes([FRAME_HEADER_DESCRIPTOR, WINDOW_DESCRIPTOR]) + len(data).to_bytes(4, "little"))
@@ -395,7 +458,9 @@ def compress(data, checksum):
             value = offset_value(distance, ll, committed)
             committed = next_history(committed, value, ll)
             values.append(value)
-        result = back_end(data, block, values)
+        result = back_end(data, block, values, records)
+        if repeat_tables:
+            records = next_records(records, result)
         block.update(result)
         block["spec_ov"] = spec_values
         block["ov"] = values

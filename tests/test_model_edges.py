@@ -34,7 +34,10 @@ def sequence_starts(trace):
 # Hard block
 
 def check_hard(data, trace):
-    """Past the literal preamble, every full block is 1,024 sequences of (0, 4) over 4,096 bytes."""
+    """Past the literal preamble, every full block is 1,024 sequences of (0, 4) over 4,096 bytes.
+
+    With repeat-table mode on, a block may repeat the offset table of the block before it.
+    """
     preamble = min(1024, len(data) // 4 * 4)
     first = trace[0]["sequences"]
     assert first[0]["ll"] == preamble and first[0]["ml"] == 4, f"first sequence {first[0]}"
@@ -48,7 +51,7 @@ def check_hard(data, trace):
                 f"block {block['index']} has {len(sequences)} sequences over {block['close'] - block['start']}"
         if block["index"]:
             assert block["modes"]["ll"] == block["modes"]["ml"] == "rle"
-            assert block["modes"]["of"] == "fse"
+            assert block["modes"]["of"] in ("fse", "repeat")
     full = len(data) >= 4096 + 1024 + 4096
     assert not full or len(trace[1]["sequences"]) == 1024
 

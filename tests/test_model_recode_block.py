@@ -29,7 +29,10 @@ def check_recode_hard(trace):
         assert all((sequence["ll"], sequence["ml"]) == (0, 4) for sequence in sequences), \
             f"block {block['index']} has a sequence other than (0, 4)"
         assert not block["raw"], f"block {block['index']} is raw"
-        assert block["modes"] == {"ll": "rle", "of": "fse", "ml": "rle"}, f"block {block['index']} modes"
+        assert block["modes"]["ll"] == block["modes"]["ml"] == "rle", f"block {block['index']} modes"
+        # The raw block 0 wrote the offset table, so block 1 builds its own, and later blocks may repeat it.
+        expected = ("fse",) if block is first else ("fse", "repeat")
+        assert block["modes"]["of"] in expected, f"block {block['index']} offset mode {block['modes']['of']}"
     assert trace[-1]["last"]
 
     speculative = offset_codes(sequence["spec_ov"] for sequence in first["sequences"])

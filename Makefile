@@ -79,10 +79,16 @@ flash: full golden
 RUN_NAME ?= the release run
 HANDOFF_PICTURE ?= runs/release-placement.png
 
+# The hand-off runs the crossing listing and the pad timing itself and writes the interface budgets from them.
+# It fails here when a crossing group failed.
 handoff: full
 	cp $(BUILD)/full/placement.png $(HANDOFF_PICTURE)
+	@mkdir -p $(BUILD)/handoff
 	$(PYTHON) scripts/handoff_figures.py --run $(BUILD)/full --commit $$(git rev-parse --short HEAD) \
-	  --name "$(RUN_NAME)" --picture $(HANDOFF_PICTURE)
+	  --name "$(RUN_NAME)" --picture $(HANDOFF_PICTURE) > $(BUILD)/handoff/summary.txt
+	@cat $(BUILD)/handoff/summary.txt
+	@grep -q "crossing groups (0 failed)" $(BUILD)/handoff/summary.txt || \
+	  { echo "handoff: a crossing group failed or no crossing count was printed"; exit 1; }
 
 reach:
 	bash syn/reach/run.sh
@@ -105,15 +111,35 @@ coverage:
 coverage-full:
 	$(PYTHON) scripts/coverage.py --form full
 
-# Every full-size result, the longest first. Run as `make -k -j6 release` from a clean checkout, so that one miss
-# does not stop the rest. The top-level scenarios and the same-address cases share their build folders with the CI
-# forms in `test`, so they run after the rest, one at a time.
+# Every full-size result, the longest first, as `make -j6 release` from a clean checkout. Each part runs whatever
+# the others give, with its log, exit status and time kept in build/release, and the run ends with a table of the
+# parts and exits nonzero when any part failed. The crossing listing and the pad timing run inside the hand-off.
+# The top-level scenarios and the same-address cases share their build folders with the CI forms in `test`, so
+# they run after the rest, one at a time.
+RELEASE = $(BUILD)/release
 RELEASE_PARTS = full netlist ooc coverage-full golden link-timing test model slow rate-full rate-pins reach hold-demo \
-  flash crossings handoff
+  flash handoff
+RELEASE_LAST = top-full same-address
 
-release: $(RELEASE_PARTS)
-	$(MAKE) -j1 top-full same-address
-	@echo "make release: every part passed"
+release:
+	@rm -rf $(RELEASE)
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(addprefix release-part-,$(RELEASE_PARTS))
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j1 $(addprefix release-part-,$(RELEASE_LAST))
+	@$(PYTHON) scripts/release_summary.py $(RELEASE) $(RELEASE_PARTS) $(RELEASE_LAST)
+
+# flash and handoff wait for the whole-design and golden parts, and the -o flags below keep every part from
+# starting those two runs again
+release-part-flash: release-part-full release-part-golden
+release-part-handoff: release-part-full
+
+release-part-%:
+	@mkdir -p $(RELEASE)
+	@echo "release: $* started"
+	@started=$$(date +%s); status=0; \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(addprefix -o ,$(filter-out $*,full golden)) \
+	    $* > $(RELEASE)/$*.log 2>&1 || status=$$?; \
+	  echo "$$status $$(($$(date +%s) - started))" > $(RELEASE)/$*.result; \
+	  echo "release: $* ended, exit $$status"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -30,7 +30,7 @@ PARAMETERS = {"table_builder": "HISTOGRAM_LATENCY=3", "encoder": "SEQUENCE_LATEN
 def synthesize(root, out, unit):
     cells = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True, check=True).stdout.strip()
     stat = out / f"{unit}.stat.json"
-    script = (f"read_slang --top {unit} -G {PARAMETERS[unit]} {cells}/ecp5/cells_bb.v "
+    script = (f"read_slang --top {unit} -G {PARAMETERS[unit]} {cells}/ecp5/cells_bb.v {root}/syn/cells_ecp5.v "
               + " ".join(str(p) for p in unit_sources(root, unit))
               + f"; synth_ecp5 -nowidelut -top {unit}; tee -q -o {stat} stat -json")
     result = subprocess.run(["yosys", "-q", "-l", str(out / f"{unit}.log"), "-p", script])

@@ -27,8 +27,6 @@ def main():
     needs = {}
     for source in sources:
         text = re.sub(r"//.*", "", source.read_text())
-        # synthesis-only parts, such as cell declarations for the reader, are not seen by Verilator
-        text = re.sub(r"`ifdef SYNTHESIS.*?`endif", "", text, flags=re.DOTALL)
         for kind, name in UNIT.findall(text):
             defined[name] = source
             if kind == "package":

@@ -22,6 +22,7 @@ DEVICE = ["--85k", "--package", "CABGA554", "--speed", "7"]
 # read_slang only keeps the ECP5 primitives' parameters when it reads their black boxes itself
 CELLS_BLACKBOX = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip() \
     + "/ecp5/cells_bb.v"
+CELLS_ECP5 = ROOT / "syn" / "cells_ecp5.v"
 
 
 def digest(*parts):
@@ -37,7 +38,7 @@ def stamped(stamp, key):
 
 
 def synthesize(arguments, out):
-    sources = [ROOT / name for name in arguments.sources]
+    sources = [CELLS_ECP5] + [ROOT / name for name in arguments.sources]
     netlist = out / f"{arguments.top}.json"
     script = (f"read_slang --top {arguments.top} {CELLS_BLACKBOX} "
               + " ".join(str(source) for source in sources)

@@ -49,25 +49,3 @@ module reset_sync_copies #(
   end
 
 endmodule
-
-`ifdef SYNTHESIS
-// The ECP5 flop cell, which the cell library given to the reader does not declare
-(* blackbox *)
-module TRELLIS_FF #(
-  parameter GSR = "ENABLED",
-  parameter CEMUX = "1",
-  parameter CLKMUX = "CLK",
-  parameter LSRMUX = "LSR",
-  parameter SRMODE = "LSR_OVER_CE",
-  parameter REGSET = "RESET",
-  parameter LSRMODE = "LSR"
-) (
-  input  CLK,
-  input  LSR,
-  input  CE,
-  input  DI,
-  input  M,
-  output Q
-);
-endmodule
-`endif

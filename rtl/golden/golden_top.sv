@@ -35,48 +35,27 @@ module golden_top (
   assign sb_link_up    = 1'b0;
   assign sb_irq_n      = 1'b1;
 
-  // PLL as in the product, with CLKOP kept only as the feedback path
+  // The product's clock block without the core clock. Its transmit start sequence is held in reset and none of
+  // its other clocks is used, so synthesis keeps only the PLL, with CLKOP as the feedback path.
   logic       clk_ctrl;
-  logic       clk_feedback;
   logic       pll_lock;
-  logic [4:0] unused_pll_outputs;
+  logic [5:0] unused_clock_outputs;
 
-  EHXPLLL #(
-    .CLKI_DIV(2),
-    .CLKFB_DIV(5),
-    .FEEDBK_PATH("CLKOP"),
-    .CLKOP_ENABLE("ENABLED"),
-    .CLKOP_DIV(3),
-    .CLKOP_CPHASE(2),
-    .CLKOP_FPHASE(0),
-    .CLKOS_ENABLE("DISABLED"),
-    .CLKOS2_ENABLE("ENABLED"),
-    .CLKOS2_DIV(15),
-    .CLKOS2_CPHASE(14),
-    .CLKOS2_FPHASE(0)
-  ) pll (
-    .CLKI(osc_clk),
-    .CLKFB(clk_feedback),
-    .PHASESEL1(1'b0),
-    .PHASESEL0(1'b0),
-    .PHASEDIR(1'b0),
-    .PHASESTEP(1'b0),
-    .PHASELOADREG(1'b0),
-    .STDBY(1'b0),
-    .PLLWAKESYNC(1'b0),
-    .RST(1'b0),
-    .ENCLKOP(1'b1),
-    .ENCLKOS(1'b0),
-    .ENCLKOS2(1'b1),
-    .ENCLKOS3(1'b0),
-    .CLKOP(clk_feedback),
-    .CLKOS(unused_pll_outputs[0]),
-    .CLKOS2(clk_ctrl),
-    .CLKOS3(unused_pll_outputs[1]),
-    .LOCK(pll_lock),
-    .INTLOCK(unused_pll_outputs[2]),
-    .REFCLK(unused_pll_outputs[3]),
-    .CLKINTFB(unused_pll_outputs[4])
+  clock_reset #(
+    .CORE_CLOCK(1'b0)
+  ) clocks (
+    .osc_clk(osc_clk),
+    .clk_osc(unused_clock_outputs[0]),
+    .clk_core(unused_clock_outputs[1]),
+    .clk_ctrl(clk_ctrl),
+    .clk_tx_eclk(unused_clock_outputs[2]),
+    .clk_tx(unused_clock_outputs[3]),
+    .pll_lock(pll_lock),
+    .reset_osc(1'b1),
+    .pll_locked(1'b0),
+    .tx_hold(1'b1),
+    .tx_divider_reset(unused_clock_outputs[4]),
+    .tx_clock_ready(unused_clock_outputs[5])
   );
 
   // Power-on and ctrl reset. The initial value is what configuration loads into the

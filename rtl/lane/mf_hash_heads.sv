@@ -46,8 +46,12 @@ module mf_hash_heads #(
   logic        insert_1, insert_2, insert_3;
   logic [15:0] product_low;
   logic [15:0] product_high, product_cross;
+  logic [12:0] product_sum;
   logic [12:0] hash_3;
   logic [7:0]  bank_3;
+
+  // the hash and bank use only the upper 13 bits of the 16-bit sum
+  assign product_sum = 13'((product_low + product_high + product_cross) >> 3);
 
   always_ff @(posedge clk) begin
     if (step) begin
@@ -57,8 +61,8 @@ module mf_hash_heads #(
       product_high  <= 16'(word_1[31:16] * KEY_LOW);
       product_cross <= 16'(word_1[15:0] * KEY_HIGH);
       position_2    <= position_1;
-      hash_3        <= 13'((product_low + product_high + product_cross) >> 3);
-      bank_3        <= 8'd1 << 3'((product_low + product_high + product_cross) >> 13);
+      hash_3        <= product_sum;
+      bank_3        <= 8'd1 << product_sum[12:10];
       position_3    <= position_2;
       position_4    <= position_3;
       position_5    <= position_4;
@@ -176,7 +180,7 @@ module mf_hash_heads #(
 
   initial address_hit = 1'b1;
 
-  assign hash_next          = step ? 10'((product_low + product_high + product_cross) >> 3) : hash_3[9:0];
+  assign hash_next          = step ? product_sum[9:0] : hash_3[9:0];
   assign scrub_address_next = reset ? 10'd0 : scrub_phase == 2'd2 ? scrub_address + 10'd1 : scrub_address;
 
   always_ff @(posedge clk) begin

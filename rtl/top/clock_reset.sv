@@ -5,7 +5,8 @@
 // the phase of clk_tx against clk_tx_eclk. The sequence runs after every lock and
 // again whenever tx_hold rises, and tx_clock_ready is high once it has ended.
 module clock_reset #(
-  parameter int STEP_CYCLES = 8
+  parameter int STEP_CYCLES = 8,
+  parameter bit CORE_CLOCK = 1'b1
 ) (
   input  logic osc_clk,
 
@@ -44,7 +45,7 @@ module clock_reset #(
     .CLKOP_DIV(3),
     .CLKOP_CPHASE(2),
     .CLKOP_FPHASE(0),
-    .CLKOS_ENABLE("ENABLED"),
+    .CLKOS_ENABLE(CORE_CLOCK ? "ENABLED" : "DISABLED"),
     .CLKOS_DIV(10),
     .CLKOS_CPHASE(9),
     .CLKOS_FPHASE(0),
@@ -64,7 +65,7 @@ module clock_reset #(
     .PLLWAKESYNC(1'b0),
     .RST(1'b0),
     .ENCLKOP(1'b1),
-    .ENCLKOS(1'b1),
+    .ENCLKOS(CORE_CLOCK),
     .ENCLKOS2(1'b1),
     .ENCLKOS3(1'b1),
     .CLKOP(clk_tx_pll),

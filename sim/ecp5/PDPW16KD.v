@@ -62,15 +62,13 @@ module PDPW16KD #(
   wire        write_select = {CSW2, CSW1, CSW0} == 3'b000;
   wire        read_select = {CSR2, CSR1, CSR0} == 3'b000;
 
-  reg [35:0] memory [0:511];
   reg [35:0] stage;
   reg [35:0] held;
 
-  // Configuration check, and the contents that the default INITVAL gives
-  integer word;
+  ecp5_sim_ram_array #(.WIDE(1)) array ();
 
+  // Configuration check
   initial begin
-    for (word = 0; word < 512; word = word + 1) memory[word] = 36'd0;
     stage = 36'd0;
     held = 36'd0;
     if (DATA_WIDTH_W != 36 || DATA_WIDTH_R != 36 || !(REGMODE == "NOREG" || REGMODE == "OUTREG") ||
@@ -89,18 +87,13 @@ module PDPW16KD #(
   end
 
   // Write port
-  reg [35:0] old_word;
-
   always @(posedge CLKW) begin
-    if (CEW && write_select) begin
-      old_word = memory[write_address];
-      memory[write_address] <= (old_word & ~write_mask) | (data_in & write_mask);
-    end
+    if (CEW && write_select) array.store(write_address, array.merge(array.fetch(write_address), data_in, write_mask));
   end
 
   // Read port
   always @(posedge CLKR) begin
-    if (CER && read_select) stage <= memory[read_address];
+    if (CER && read_select) stage <= array.fetch(read_address);
     if (OCER) held <= stage;
   end
 

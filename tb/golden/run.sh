@@ -65,8 +65,9 @@ else
 fi
 
 # Icarus cannot read the RTL as written, so yosys elaborates it first
-if yosys -q -l "$out/icarus/yosys.log" -p "read_slang --top golden_top $datdir/ecp5/cells_bb.v $packages $sources;
-    hierarchy -top golden_top; proc; opt_clean; write_verilog -noattr $out/icarus/golden_top_elab.v" > /dev/null &&
+if yosys -q -l "$out/icarus/yosys.log" -p "read_slang --top golden_top $datdir/ecp5/cells_bb.v syn/cells_ecp5.v \
+    $packages $sources; hierarchy -top golden_top; proc; opt_clean; write_verilog -noattr $out/icarus/golden_top_elab.v" \
+    > /dev/null &&
    iverilog -g2012 -o "$out/icarus/xcheck.vvp" -I tb/top -y sim/ecp5 -s tb_golden_xcheck tb/top/link_serdes.sv \
     tb/golden/tb_golden_xcheck.sv "$out/icarus/golden_top_elab.v" "$datdir/simlib.v" > "$out/icarus/build.log" 2>&1
 then

@@ -10,7 +10,8 @@ datdir=$(yosys-config --datdir)
 mkdir -p "$out/netlist"
 
 rtl="$root/rtl/common/tdp_ram.sv $root/rtl/lane/mf_hash_heads.sv $root/rtl/lane/mf_compare.sv $root/rtl/lane/mf_window.sv"
-cells="$datdir/ecp5/common_sim.vh $datdir/ecp5/ccu2c_sim.vh $root/tb/netlist/cells/DP16KD.v $root/tb/netlist/cells/MULT18X18D.v"
+cells="$datdir/ecp5/common_sim.vh $datdir/ecp5/ccu2c_sim.vh $root/tb/netlist/cells/DP16KD.v $root/sim/ecp5/ecp5_sim_ram_array.v
+  $root/tb/netlist/cells/MULT18X18D.v"
 flags="--binary --timing --timescale 1ns/1ps -O1 -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_same_address"
 
 # build NAME [verilator arguments]: quiet build into $out/NAME
@@ -44,10 +45,10 @@ fi
 echo "PASS same_address: RTL"
 
 # netlists, redone only when the RTL changes
-key=$(cat $rtl "$0" | sha256sum | cut -d' ' -f1)
+key=$(cat $rtl "$root/syn/cells_ecp5.v" "$0" | sha256sum | cut -d' ' -f1)
 if [ "$(cat "$out/netlist/stamp" 2>/dev/null)" != "$key" ]; then
   for top in mf_hash_heads mf_window; do
-    yosys -q -l "$out/netlist/$top.log" -p "read_slang --top $top $datdir/ecp5/cells_bb.v $rtl;
+    yosys -q -l "$out/netlist/$top.log" -p "read_slang --top $top $datdir/ecp5/cells_bb.v $root/syn/cells_ecp5.v $rtl;
       synth_ecp5 -nowidelut -top $top; tee -q -o $out/netlist/$top.stat stat;
       write_verilog -noattr $out/netlist/$top.v" > /dev/null || { echo "FAIL same_address: yosys $top"; exit 1; }
   done

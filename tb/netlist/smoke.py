@@ -14,6 +14,7 @@ HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
 OUT = ROOT / "build" / "netlist"
 TOP = ROOT / "tb" / "top"
+CELLS_ECP5 = ROOT / "syn" / "cells_ecp5.v"
 
 sys.path.insert(0, str(TOP))
 import prepare  # noqa: E402
@@ -39,11 +40,11 @@ def synthesize():
     packages = sorted((ROOT / "rtl").glob("*/*_pkg.sv"))
     sources = [path for path in sorted((ROOT / "rtl").glob("*/*.sv")) if not path.name.endswith("_pkg.sv")]
     netlist = OUT / "slice_top.v"
-    script = (f"read_slang --top slice_top {DATDIR / 'ecp5' / 'cells_bb.v'} "
+    script = (f"read_slang --top slice_top {DATDIR / 'ecp5' / 'cells_bb.v'} {CELLS_ECP5} "
               + " ".join(str(path) for path in packages + sources)
               + f"; synth_ecp5 -nowidelut -top slice_top; tee -q -o {OUT / 'stat.txt'} stat"
               + f"; write_verilog -noattr {netlist}")
-    key = digest(script, *(path.read_bytes() for path in packages + sources))
+    key = digest(script, *(path.read_bytes() for path in [CELLS_ECP5] + packages + sources))
     stamp = OUT / "synth.stamp"
     if stamp.exists() and stamp.read_text().strip() == key and netlist.exists():
         print("synth: unchanged")

@@ -15,6 +15,7 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
 OUT = ROOT / "build" / "top"
+CELLS_ECP5 = ROOT / "syn" / "cells_ecp5.v"
 
 sys.path.insert(0, str(HERE))
 import check_frames  # noqa: E402
@@ -87,7 +88,7 @@ CARD_FAULTS = [
 ]
 
 TB_SOURCES = ["tb_pkg.sv", "link_serdes.sv", "tb_top.sv"]
-TB_INCLUDES = ["host_bridge.svh", "board_controller.svh", "scenarios.svh"]
+TB_INCLUDES = ["slice_pins.svh", "host_model.svh", "host_bridge.svh", "board_controller.svh", "scenarios.svh"]
 WARNINGS = ["-Wall", "-Wno-DECLFILENAME", "-Wno-BLKSEQ", "-Wno-ZERODLY", "-Wno-UNUSEDSIGNAL", "-Wno-SYNCASYNCNET"]
 
 
@@ -237,10 +238,10 @@ def four_state():
     netlist = folder / "slice_top_elab.v"
     # Icarus cannot read the RTL itself, so yosys elaborates it and writes it back as plain Verilog. Keeping the
     # hierarchy keeps Icarus's compile time down to seconds.
-    script = (f"read_slang --keep-hierarchy --top slice_top {datdir}/ecp5/cells_bb.v "
+    script = (f"read_slang --keep-hierarchy --top slice_top {datdir}/ecp5/cells_bb.v {CELLS_ECP5} "
               + " ".join(str(path) for path in design)
               + f"; hierarchy -top slice_top; proc; opt_clean; write_verilog -noattr {netlist}")
-    key = digest([script], design)
+    key = digest([script], [CELLS_ECP5] + design)
     stamp = folder / "elab.stamp"
     if not (stamp.exists() and stamp.read_text().strip() == key and netlist.exists()):
         result = subprocess.run(["yosys", "-q", "-l", str(folder / "yosys.log"), "-p", script], cwd=ROOT,
@@ -256,9 +257,10 @@ def four_state():
     compiled = {}
     for name, source in (("xcheck", netlist), ("no_init", stripped)):
         compiled[name] = folder / f"{name}.vvp"
-        result = subprocess.run(["iverilog", "-g2012", "-o", str(compiled[name]), "-y", str(ROOT / "sim" / "ecp5"),
-                                 "-s", "tb_xcheck", str(HERE / "link_serdes.sv"), str(HERE / "tb_xcheck.sv"),
-                                 str(source), f"{datdir}/simlib.v"], capture_output=True, text=True)
+        result = subprocess.run(["iverilog", "-g2012", "-o", str(compiled[name]), "-I", str(HERE),
+                                 "-y", str(ROOT / "sim" / "ecp5"), "-s", "tb_xcheck", str(HERE / "link_serdes.sv"),
+                                 str(HERE / "tb_xcheck.sv"), str(source), f"{datdir}/simlib.v"],
+                                capture_output=True, text=True)
         if result.returncode != 0:
             print(result.stderr[-3000:])
             print(f"FAIL xcheck: iverilog could not compile the testbench on {source.name}")

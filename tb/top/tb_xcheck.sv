@@ -3,68 +3,13 @@
 
 module tb_xcheck;
 
-  logic       osc_clk = 1'b0;
-  wire        rx_clk_p;
-  wire  [7:0] rx_data_p;
-  wire        tx_clk_p;
-  wire  [7:0] tx_data_p;
-  logic       spi_sck = 1'b0;
-  logic       spi_cs_n = 1'b1;
-  logic       spi_mosi = 1'b0;
-  wire        spi_miso;
-  logic       sb_board_reset_n;
-  logic       sb_link_reset_n = 1'b1;
-  wire        sb_rx_trained;
-  wire        sb_link_up;
-  wire        sb_irq_n;
+  localparam int TRAIN_SEED = 3;
 
-  // Open drain with the board's pull-up
-  pullup (sb_irq_n);
+  logic sb_board_reset_n;
 
-  slice_top dut (
-    .osc_clk(osc_clk),
-    .rx_clk_p(rx_clk_p),
-    .rx_data_p(rx_data_p),
-    .tx_clk_p(tx_clk_p),
-    .tx_data_p(tx_data_p),
-    .spi_sck(spi_sck),
-    .spi_cs_n(spi_cs_n),
-    .spi_mosi(spi_mosi),
-    .spi_miso(spi_miso),
-    .sb_board_reset_n(sb_board_reset_n),
-    .sb_link_reset_n(sb_link_reset_n),
-    .sb_rx_trained(sb_rx_trained),
-    .sb_link_up(sb_link_up),
-    .sb_irq_n(sb_irq_n)
-  );
-
-  always #5.0 osc_clk = !osc_clk;
-
-  // Host sending the TRAIN packet back to back
-  reg   [31:0] train_words [0:15];
-  logic [31:0] next_word = 32'hC3C3C3C3;
-  wire         word_strobe;
-  integer      word_index = 0;
-
-  initial begin
-    train_words[0] = 32'hAFF0000E;
-    for (int index = 1; index < 15; index++) train_words[index] = index % 2 == 1 ? 32'hAAAAAAAA : 32'hCCCCCCCC;
-    train_words[15] = 32'hD43E091D;
-  end
-
-  link_serializer #(.SEED(3), .SKEW_PS(235), .JITTER_PS(175), .DATA_LAG_PS(500), .OFFSET_PPM(-80)) host_tx (
-    .enable(1'b1),
-    .clock_gate(1'b1),
-    .next_word(next_word),
-    .word_strobe(word_strobe),
-    .clk_p(rx_clk_p),
-    .data_p(rx_data_p)
-  );
-
-  always @(word_strobe) begin
-    next_word = train_words[word_index % 16];
-    word_index = word_index + 1;
-  end
+`define SLICE_DUT slice_top
+`include "slice_pins.svh"
+`include "train_host.svh"
 
   // Unknown outputs from 100 ns into the reset on
   integer  failures = 0;

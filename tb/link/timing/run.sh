@@ -21,7 +21,7 @@ done
 
 rtl="$root/rtl"
 yosys -q -l "$out/yosys.log" -p "read_slang --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v \
-  $rtl/link/link_pkg.sv $rtl/common/reset_sync.sv $rtl/common/reset_sync_copies.sv $rtl/common/cdc_sync.sv $rtl/common/cdc_pulse.sv \
+  $root/syn/cells_ecp5.v $rtl/link/link_pkg.sv $rtl/common/reset_sync.sv $rtl/common/reset_sync_copies.sv $rtl/common/cdc_sync.sv $rtl/common/cdc_pulse.sv \
   $rtl/common/cdc_fifo.sv $rtl/top/clock_reset.sv $rtl/top/supervisor.sv $rtl/link/rx_training.sv \
   $rtl/link/rx_deframer.sv $rtl/link/tx_framer.sv $rtl/link/host_link.sv $here/link_timing_top.sv --top link_timing_top; \
   synth_ecp5 -nowidelut -top link_timing_top -json $out/link.json; tee -q -o $out/stat.txt stat"

@@ -130,8 +130,6 @@ module DP16KD (
   wire        clka = CLKAMUX == "INV" ? !CLKA : CLKA;
   wire        clkb = CLKBMUX == "INV" ? !CLKB : CLKB;
 
-  // storage: 1,024 words of 18 bits, two words per 36-bit entry
-  reg  [17:0] memory [0:1023];
   reg  [17:0] doa, dob;
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
@@ -139,26 +137,16 @@ module DP16KD (
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
           DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = dob;
 
-  function [319:0] initval(input integer row);
-    case (row)
-      'h00: initval = INITVAL_00; 'h01: initval = INITVAL_01; 'h02: initval = INITVAL_02; 'h03: initval = INITVAL_03;
-      'h04: initval = INITVAL_04; 'h05: initval = INITVAL_05; 'h06: initval = INITVAL_06; 'h07: initval = INITVAL_07;
-      'h08: initval = INITVAL_08; 'h09: initval = INITVAL_09; 'h0A: initval = INITVAL_0A; 'h0B: initval = INITVAL_0B;
-      'h0C: initval = INITVAL_0C; 'h0D: initval = INITVAL_0D; 'h0E: initval = INITVAL_0E; 'h0F: initval = INITVAL_0F;
-      'h10: initval = INITVAL_10; 'h11: initval = INITVAL_11; 'h12: initval = INITVAL_12; 'h13: initval = INITVAL_13;
-      'h14: initval = INITVAL_14; 'h15: initval = INITVAL_15; 'h16: initval = INITVAL_16; 'h17: initval = INITVAL_17;
-      'h18: initval = INITVAL_18; 'h19: initval = INITVAL_19; 'h1A: initval = INITVAL_1A; 'h1B: initval = INITVAL_1B;
-      'h1C: initval = INITVAL_1C; 'h1D: initval = INITVAL_1D; 'h1E: initval = INITVAL_1E; 'h1F: initval = INITVAL_1F;
-      'h20: initval = INITVAL_20; 'h21: initval = INITVAL_21; 'h22: initval = INITVAL_22; 'h23: initval = INITVAL_23;
-      'h24: initval = INITVAL_24; 'h25: initval = INITVAL_25; 'h26: initval = INITVAL_26; 'h27: initval = INITVAL_27;
-      'h28: initval = INITVAL_28; 'h29: initval = INITVAL_29; 'h2A: initval = INITVAL_2A; 'h2B: initval = INITVAL_2B;
-      'h2C: initval = INITVAL_2C; 'h2D: initval = INITVAL_2D; 'h2E: initval = INITVAL_2E; 'h2F: initval = INITVAL_2F;
-      'h30: initval = INITVAL_30; 'h31: initval = INITVAL_31; 'h32: initval = INITVAL_32; 'h33: initval = INITVAL_33;
-      'h34: initval = INITVAL_34; 'h35: initval = INITVAL_35; 'h36: initval = INITVAL_36; 'h37: initval = INITVAL_37;
-      'h38: initval = INITVAL_38; 'h39: initval = INITVAL_39; 'h3A: initval = INITVAL_3A; 'h3B: initval = INITVAL_3B;
-      'h3C: initval = INITVAL_3C; 'h3D: initval = INITVAL_3D; 'h3E: initval = INITVAL_3E; default: initval = INITVAL_3F;
-    endcase
-  endfunction
+  ecp5_sim_ram_array #(.WIDE(WIDE), .INITVAL({
+    INITVAL_3F, INITVAL_3E, INITVAL_3D, INITVAL_3C, INITVAL_3B, INITVAL_3A, INITVAL_39, INITVAL_38,
+    INITVAL_37, INITVAL_36, INITVAL_35, INITVAL_34, INITVAL_33, INITVAL_32, INITVAL_31, INITVAL_30,
+    INITVAL_2F, INITVAL_2E, INITVAL_2D, INITVAL_2C, INITVAL_2B, INITVAL_2A, INITVAL_29, INITVAL_28,
+    INITVAL_27, INITVAL_26, INITVAL_25, INITVAL_24, INITVAL_23, INITVAL_22, INITVAL_21, INITVAL_20,
+    INITVAL_1F, INITVAL_1E, INITVAL_1D, INITVAL_1C, INITVAL_1B, INITVAL_1A, INITVAL_19, INITVAL_18,
+    INITVAL_17, INITVAL_16, INITVAL_15, INITVAL_14, INITVAL_13, INITVAL_12, INITVAL_11, INITVAL_10,
+    INITVAL_0F, INITVAL_0E, INITVAL_0D, INITVAL_0C, INITVAL_0B, INITVAL_0A, INITVAL_09, INITVAL_08,
+    INITVAL_07, INITVAL_06, INITVAL_05, INITVAL_04, INITVAL_03, INITVAL_02, INITVAL_01, INITVAL_00
+  })) array ();
 
   // A width of 1 to 4 addresses the 16 data bits of a word and skips the two parity bits.
   function integer data_bit(input integer index);
@@ -167,7 +155,7 @@ module DP16KD (
 
   integer collision_mode;
   reg     report;
-  integer row, column;
+  integer column;
   string  scope, path;
   reg     in_scope;
 
@@ -191,9 +179,6 @@ module DP16KD (
         if (path.substr(column, column + scope.len() - 1) == scope) in_scope = 1'b1;
       if (!in_scope) collision_mode = 0;
     end
-    for (row = 0; row < 64; row = row + 1)
-      for (column = 0; column < 16; column = column + 1)
-        memory[row * 16 + column] = initval(row) >> (column * 20);
     doa = 18'd0;
     dob = 18'd0;
   end
@@ -231,19 +216,6 @@ module DP16KD (
           end
         end
       endcase
-    end
-  endtask
-
-  function [35:0] fetch(input integer word);
-    fetch = WIDE ? {memory[2 * word + 1], memory[2 * word]} : {18'd0, memory[word]};
-  endfunction
-
-  task store(input integer word, input [35:0] value);
-    if (WIDE) begin
-      memory[2 * word] <= value[17:0];
-      memory[2 * word + 1] <= value[35:18];
-    end else begin
-      memory[word] <= value[17:0];
     end
   endtask
 
@@ -286,9 +258,9 @@ module DP16KD (
       access(DATA_WIDTH_A, ada, {dib, dia}, a_word, a_mask, placed);
       a_time = $realtime;
       a_wrote = WEA && a_mask != 36'd0;
-      a_old = fetch(a_word);
-      a_new = (a_old & ~a_mask) | (placed & a_mask);
-      if (WEA) store(a_word, a_new);
+      a_old = array.fetch(a_word);
+      a_new = array.merge(a_old, placed, a_mask);
+      if (WEA) array.store(a_word, a_new);
 
       // byte enables narrow a write only, a read covers the whole word
       if (!WEA && DATA_WIDTH_A >= 18) a_mask = {36{1'b1}};
@@ -306,9 +278,9 @@ module DP16KD (
       access(DATA_WIDTH_B, adb, {18'd0, dib}, b_word, b_mask, placed);
       b_time = $realtime;
       b_wrote = !WIDE && WEB && b_mask != 36'd0;
-      b_old = fetch(b_word);
-      b_new = (b_old & ~b_mask) | (placed & b_mask);
-      if (b_wrote) store(b_word, b_new);
+      b_old = array.fetch(b_word);
+      b_new = array.merge(b_old, placed, b_mask);
+      if (b_wrote) array.store(b_word, b_new);
       if ((WIDE || !WEB) && DATA_WIDTH_B >= 18) b_mask = {36{1'b1}};
       if (WIDE) {dob, doa} <= b_old;
       else if (!WEB) dob <= narrow(DATA_WIDTH_B, adb, b_old);
@@ -323,7 +295,7 @@ module DP16KD (
     begin
       if (a_wrote && b_wrote) begin
         if ((a_mask & b_mask) != 36'd0) begin
-          store(a_word, ~(second_is_a ? a_new : b_new));
+          array.store(a_word, ~(second_is_a ? a_new : b_new));
           if (report) $display("%0t DP16KD collision: two writes, word %0d in %m", $time, a_word);
         end
       end else if ((a_wrote || b_wrote) && (a_mask & b_mask) != 36'd0) begin

@@ -32,7 +32,7 @@ SHORT_SIZES = [65536, 8193]
 
 WARNINGS = ["-Wall", "-Wno-DECLFILENAME", "-Wno-BLKSEQ", "-Wno-ZERODLY", "-Wno-UNUSEDSIGNAL", "-Wno-SYNCASYNCNET",
             "-Wno-UNUSEDPARAM"]
-INCLUDES = ["host_bridge.svh", "board_controller.svh", "rate_scenario.svh"]
+INCLUDES = ["host_bridge.svh", "board_controller.svh", "rate_scenario.svh", "slice_pins.svh", "host_model.svh"]
 
 LANE_KEYS = ["lane", "objects", "bytes", "cycles", "rate", "pin_cycles", "pin_rate", "no_byte", "starved",
              "refused", "out_held", "stall_input", "stall_output", "gate_wait", "port_conflicts", "credit_wait_words"]

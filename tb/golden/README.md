@@ -2,7 +2,7 @@
 
 The golden image (`rtl/golden/golden_top.sv`) is checked from its pins against the golden image section of
 `doc/flash.rst`. The bench reuses the host bridge and board controller models of the top-level testbench through the
-include path (`tb/top/host_bridge.svh`, `tb/top/board_controller.svh`, `tb/top/link_serdes.sv`), so the host trains
+include path (`tb/top/host_bridge.svh`, `tb/top/board_controller.svh`, `tb/top/link_serdes.sv`, and the shared `slice_pins.svh`, `host_model.svh` and `train_host.svh`), so the host trains
 exactly as it does against the product and the SPI frames run at 10 MHz with the minimum times of the SPI timing
 table.
 

@@ -352,7 +352,7 @@ module supervisor #(
       epoch      <= epoch + 1'b1;
       cause_open <= 1'b0;
       if (cause_open || board_event) cause <= loss_cause;
-    end else if (link_up_sync && !loss_now) begin
+    end else if (link_up_sync && !link_loss && !link_reset_asserted) begin
       cause_open <= 1'b1;
     end
   end
@@ -555,9 +555,12 @@ module supervisor #(
     .q(ctrl_fault)
   );
 
-  // Sideband outputs. Both link outputs fall in the cycle a loss is declared.
-  // The two link outputs are registered in their I/O cells. An I/O cell's flop drives only its
-  // pad, so the cause above opens on the flop's input, in the cycle the pin rises.
+  // Sideband outputs
+  // The two link outputs are registered in their I/O cells, far from the rest of the supervisor,
+  // so their inputs come from flops alone: the link reset filter, which the Sideband section's
+  // 100 ns is about, and the registered loss, which makes every other loss show a cycle after
+  // it is declared. An I/O cell's flop drives only its pad, so the cause above opens on the
+  // flop's input, in the cycle the pin rises.
   (* syn_useioff *) logic rx_trained_pin;
   (* syn_useioff *) logic link_up_pin;
 
@@ -567,8 +570,8 @@ module supervisor #(
       link_up_pin    <= 1'b0;
       sb_irq_n       <= 1'b1;
     end else begin
-      rx_trained_pin <= rx_trained_sync && !loss_now;
-      link_up_pin    <= link_up_sync && !loss_now;
+      rx_trained_pin <= rx_trained_sync && !link_loss && !link_reset_asserted;
+      link_up_pin    <= link_up_sync && !link_loss && !link_reset_asserted;
       sb_irq_n       <= !((fault != '0 && irq_fault_enable_sync) || irq_link_sync);
     end
   end

@@ -66,6 +66,9 @@ SYNCHRONIZERS = {
     "link.packet_count_crossing": ("cdc_sync", "gray"),
 }
 
+# Input pins registered in their I/O cells: the cell's flop is the synchronizer's first stage.
+IO_INPUT_REGISTERS = {"sb_link_reset_n$tr_io$IOL": "watch.link_reset_n_pin"}
+
 # The ECP5 edge-clock start sequence drives these clock cells and the gearing resets from the oscillator domain.
 CLOCK_CONTROLS = [("clocks.tx_eclk_sync", "STOP"), ("clocks.tx_divider", "RST"), ("link.rx_eclk_sync", "STOP"),
                   ("link.rx_divider", "RST"), ("*$tr_io$IOL", "LSR")]
@@ -116,6 +119,8 @@ def expected_parts():
             parts.append(("*", None, f"{path}.memory*", "memory", path))
     for cell, pin in CLOCK_CONTROLS:
         parts.append((cell, (pin,), "*", "clock", cell))
+    for cell, owner in IO_INPUT_REGISTERS.items():
+        parts.append((cell, ("PADDI",), "*", "levels", owner))
     return parts
 
 
@@ -203,7 +208,7 @@ def pin_clock(design, cell, port):
         if any(design.net(cell, clock) is not None for clock in ("CLK0", "CLK1", "CLK2", "CLK3")):
             raise InputError(f"{cell}: registered MULT18X18D is not supported")
         return None
-    if kind == "IOLOGIC":
+    if kind in ("IOLOGIC", "SIOLOGIC"):
         if port in ("DI", "INDD", "PADDI", "IOLDO", "IOLTO", "CLK", "ECLK"):
             return "pad" if port in ("DI", "INDD", "PADDI") else "skip"
         return "CLK"
@@ -294,6 +299,7 @@ def cell_delays(speed, database=TIMING_DB):
         "ram_NOREG": arcs("DP16KD:REGMODE_A=NOREG,REGMODE_B=NOREG", "CLKA"),
         "ram_OUTREG": arcs("DP16KD:REGMODE_A=OUTREG,REGMODE_B=OUTREG", "CLKA"),
         "iologic": arcs("IOLOGIC:MODE=IDDRX2F", "CLK"),
+        "ireg": arcs("IOLOGIC:MODE=IREG", "CLK"),
         "oddr": arcs("IOLOGIC:MODE=ODDRX2F", "ECLK"),
         "cells": cells,
         "path": path,
@@ -330,8 +336,8 @@ def launch_delay(design, cell, port, delays):
     if kind == "DP16KD":
         side = "A" if port.startswith("DOA") else "B"
         return delays["ram_" + str(design.parameter(cell, f"REGMODE_{side}", "NOREG")).strip()]
-    if kind == "IOLOGIC":
-        return delays["iologic"]
+    if kind in ("IOLOGIC", "SIOLOGIC"):
+        return delays["iologic"] if design.net(cell, "ECLK") is not None else delays["ireg"]
     return (0, 0)
 
 
@@ -463,6 +469,9 @@ def analyse(design, routes, delays, constraints, periods):
             if design.cells[cell]["port_directions"][port] != "input" or not bits or not isinstance(bits[0], int):
                 continue
             clock = pin_clock(design, cell, port)
+            gearing = design.type(cell) in ("IOLOGIC", "SIOLOGIC") and design.net(cell, "ECLK") is not None
+            if clock == "pad" and port == "PADDI" and not gearing and design.net(cell, "INFF") is not None:
+                clock = "CLK"
             if clock in (None, "skip", "pad", "async"):
                 continue
             clock_bit = design.net(cell, clock)
@@ -473,7 +482,7 @@ def analyse(design, routes, delays, constraints, periods):
             for domain, (low, high, launches) in arrival(bits[0]).items():
                 if domain == capture:
                     continue
-                if design.type(cell) == "IOLOGIC" and domain.startswith("pad "):
+                if gearing and domain.startswith("pad "):
                     continue
                 wire = route(cell, port)
                 crossings.append({"cell": cell, "port": port, "capture": capture, "launch": domain,

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write the run figures of doc/handoff.rst into doc/generated/ from one whole-design place-and-route run."""
+"""Write the run figures of doc/handoff.rst and the interface budgets of doc/interface.rst into doc/generated/
+from one whole-design place-and-route run."""
 
 import argparse
 import contextlib
@@ -18,6 +19,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 import check_constraints  # noqa: E402
 import crossings  # noqa: E402
+import io_budgets  # noqa: E402
 from crossings import InputError  # noqa: E402
 
 UTILISED = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"]
@@ -315,9 +317,17 @@ def markdown_rows(lines, columns, source):
 
 
 def pad_timing(arguments, routed, scratch):
-    _, lines = run_script("io_timing.py", arguments, routed, scratch / "io_timing.md", extra=["--lpf", arguments.lpf])
+    figures = scratch / "io_timing.json"
+    _, lines = run_script("io_timing.py", arguments, routed, scratch / "io_timing.md",
+                          extra=["--lpf", arguments.lpf, "--json", str(figures)])
     rows, _ = markdown_rows(lines, IO_COLUMNS, "io_timing.py")
-    return rows
+    try:
+        figured = json.loads(read_text(figures, "the figures of scripts/io_timing.py"))["rows"]
+    except (ValueError, KeyError, TypeError) as error:
+        raise InputError(f"cannot read the figures of scripts/io_timing.py: {error}")
+    if len(figured) != len(rows):
+        raise InputError(f"io_timing.py gave {len(rows)} table rows but {len(figured)} figure rows")
+    return rows, figured
 
 
 def write_pad_timing(out, heading, rows):
@@ -373,6 +383,32 @@ def pll_settings(design, cell):
         text = str(value).strip()
         settings[key] = int(text, 2) if re.fullmatch(r"[01]{8,}", text) else text
     return settings
+
+
+def oscillator_pll(design, log):
+    """Reference frequency in MHz and divider settings of the PLL fed from the osc_clk pad."""
+    for pll in sorted(cell for cell in design.cells if design.type(cell) == "EHXPLLL"):
+        source = design.driver.get(design.net(pll, "CLKI"))
+        if source and design.type(source[0]) == "TRELLIS_IO" and pad_name(design, source[0]) == "osc_clk":
+            settings = pll_settings(design, pll)
+            reference = log["constraint"].get("osc_clk")
+            if reference is None:
+                raise InputError("no clock constraint on osc_clk")
+            try:
+                settings["feedback divider"] = settings[f"{settings['FEEDBK_PATH']}_DIV"]
+                for key in ("CLKI_DIV", "CLKFB_DIV"):
+                    int(settings[key])
+            except (KeyError, TypeError, ValueError) as error:
+                raise InputError(f"PLL {pll}: cannot read its dividers ({error})")
+            return reference, settings
+    raise InputError("no PLL is fed from the osc_clk pad")
+
+
+def cell_delays(design):
+    speed = design.settings.get("arch.speed", "").strip()
+    if not speed:
+        raise InputError("the routed design names no speed grade")
+    return crossings.cell_delays(speed)
 
 
 def pad_name(design, cell):
@@ -790,15 +826,13 @@ def run(arguments):
     plan = floorplan(arguments, design, log)
     with tempfile.TemporaryDirectory() as scratch:
         scratch = Path(scratch)
-        pads = pad_timing(arguments, routed, scratch)
+        pads, figures = pad_timing(arguments, routed, scratch)
         groups, counts, missing = crossing_rows(arguments, routed, scratch)
         picture, legend = placement_picture(arguments, routed, scratch)
     routes = crossings.load_delays(arguments.delays) if arguments.delays \
         else crossings.route_delays(routed, ROOT / "build" / "crossings")
     resets = reset_nets(design, routes)
 
-    out = Path(arguments.out)
-    out.mkdir(parents=True, exist_ok=True)
     source = relative(folder)
 
     def heading(what):
@@ -806,14 +840,22 @@ def run(arguments):
                 f"({arguments.name}, commit {arguments.commit}). Edit the script, not this file.", "",
                 f"{what} of {arguments.name}, seed {arguments.seed} (``{source}``, commit {arguments.commit}).", ""]
 
+    reference, pll = oscillator_pll(design, log)
+    budgets, margin = io_budgets.budgets(heading, table, figures, groups, cell_delays(design), reference, pll)
+
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
     write_pins(out, heading("Pins"), top, package, pins, bonded)
     write_pad_timing(out, heading("Pad timing"), pads)
     write_clocks(out, heading("Clocks"), design, log, tree, resets)
     write_crossings(out, heading("Clock crossings"), groups, counts, missing)
     write_floorplan(out, heading("Floorplan"), arguments, design, plan, stat, picture, legend)
+    for name, lines in budgets.items():
+        write(out / name, lines)
     print(f"handoff_figures: {len(pins)} ports, {len(pads)} pad rows, {len(tree)} clock nets, {len(resets)} "
           f"reset synchronizers, {len(groups)} "
-          f"crossing groups ({counts[2]} failed), {len(plan[0].regions)} regions, written to {relative(out)}")
+          f"crossing groups ({counts[2]} failed), {len(plan[0].regions)} regions, sideband margin {margin:.2f} ns, "
+          f"written to {relative(out)}")
     return 0
 
 

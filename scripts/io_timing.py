@@ -3,6 +3,7 @@
 to each output pad, with the clock's own arrival at those registers."""
 
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
@@ -17,10 +18,27 @@ INTERFACES = [("rx_", "receive link"), ("tx_", "transmit link"), ("spi_", "SPI p
               ("sb_", "sideband")]
 
 CLOCK_PINS = {("TRELLIS_FF", "CLK"), ("TRELLIS_COMB", "WCK"), ("DP16KD", "CLKA"), ("DP16KD", "CLKB"),
-              ("IOLOGIC", "CLK"), ("IOLOGIC", "ECLK"), ("DCCA", "CLKI"), ("ECLKSYNCB", "ECLKI"),
-              ("TRELLIS_ECLKBUF", "ECLKI"), ("EHXPLLL", "CLKI"), ("CLKDIVF", "CLKI")}
+              ("IOLOGIC", "CLK"), ("IOLOGIC", "ECLK"), ("SIOLOGIC", "CLK"), ("DCCA", "CLKI"),
+              ("ECLKSYNCB", "ECLKI"), ("TRELLIS_ECLKBUF", "ECLKI"), ("EHXPLLL", "CLKI"), ("CLKDIVF", "CLKI")}
 CLOCK_BUFFERS = {"DCCA": ("CLKI", "CLKO"), "ECLKSYNCB": ("ECLKI", "ECLKO"), "TRELLIS_ECLKBUF": ("ECLKI", "ECLKO"),
                  "CLKDIVF": ("CLKI", "CDIVX")}
+
+
+# I/O cells: IOLOGIC on the left and right banks, SIOLOGIC on the top and bottom. Both take the pad's input at
+# PADDI and drive the pad at IOLDO. With ECLK connected the cell is gearing, otherwise a plain register.
+IO_CELLS = ("IOLOGIC", "SIOLOGIC")
+
+
+def pin_clock(design, cell, port):
+    if design.type(cell) in IO_CELLS:
+        if port in ("DI", "INDD", "PADDI"):
+            return "pad"
+        return "skip" if port in ("IOLDO", "IOLTO", "CLK", "ECLK") else "CLK"
+    return crossings.pin_clock(design, cell, port)
+
+
+def geared(design, cell):
+    return design.net(cell, "ECLK") is not None
 
 
 def read_pins(lpf):
@@ -87,7 +105,7 @@ class Timing:
                         continue
                 found.append(("clock", cell, port, low + wire, high + wire))
                 continue
-            clock = crossings.pin_clock(design, cell, port)
+            clock = pin_clock(design, cell, port)
             if clock is None:
                 cell_low, cell_high = crossings.combinational_delay(design, cell, self.delays)
                 for output, bits in design.cells[cell]["connections"].items():
@@ -115,40 +133,58 @@ def input_rows(timing, pin, cell):
     if data:
         register_clocks = {}
         for _, register, port, _, _ in data:
-            clock_port = "ECLK" if design.type(register) == "IOLOGIC" else crossings.pin_clock(design, register, port)
+            if design.type(register) in IO_CELLS:
+                clock_port = "ECLK" if geared(design, register) else "CLK"
+            else:
+                clock_port = crossings.pin_clock(design, register, port)
             register_clocks[register] = timing.clock_arrival(register, clock_port)
         first = min(data, key=lambda entry: entry[3])
         last = max(data, key=lambda entry: entry[4])
         arrivals = [arrival for arrival, _ in register_clocks.values()]
         roots = sorted({root for _, root in register_clocks.values()})
+        kind = design.type(first[1])
         note = ""
-        if design.type(first[1]) == "IOLOGIC":
+        if kind in IO_CELLS and geared(design, first[1]):
             note = f"DELAYF at {int(str(design.parameter(first[1], 'DELAY.DEL_VALUE', '0')).strip() or 0, 2)} " \
                    f"taps here, set by training"
-        rows.append([pin, "in", f"{len(data)} ({short(first[1])})", ", ".join(roots),
-                     ns(first[3], last[4]), ns(min(arrivals), max(arrivals)), note])
+        elif kind in IO_CELLS:
+            note = "register in the I/O cell"
+        rows.append({"direction": "in", "registers": f"{len(data)} ({short(first[1])})", "count": len(data),
+                     "kind": kind, "clock_from": ", ".join(roots), "pad": [first[3], last[4]],
+                     "clock": [min(arrivals), max(arrivals)], "note": note, "parts": {"buffer": [low, high]}})
     for kind in sorted({(design.type(entry[1]), entry[2]) for entry in clocks}):
         pins = [entry for entry in clocks if (design.type(entry[1]), entry[2]) == kind]
         first = min(pins, key=lambda entry: entry[3])
         last = max(pins, key=lambda entry: entry[4])
-        rows.append([pin, "clock", f"{len(pins)} {kind[0]}.{kind[1]}", "-", ns(first[3], last[4]), "-",
-                     "pad to clock pin, clock buffers' own delay left out"])
+        rows.append({"direction": "clock", "registers": f"{len(pins)} {kind[0]}.{kind[1]}", "count": len(pins),
+                     "kind": f"{kind[0]}.{kind[1]}", "clock_from": "-", "pad": [first[3], last[4]], "clock": None,
+                     "note": "pad to clock pin, clock buffers' own delay left out", "parts": {"buffer": [low, high]}})
     return rows
 
 
 def output_rows(timing, pin, cell):
     design = timing.design
     rows = []
-    gearing = design.net(cell, "IOLDO")
-    if gearing is not None and design.driver.get(gearing):
-        iologic, _ = design.driver[gearing]
+    driver = timing.design.driver.get(design.net(cell, "IOLDO")) if design.net(cell, "IOLDO") is not None else None
+    if driver is not None:
+        iologic, _ = driver
+        if design.type(iologic) not in IO_CELLS:
+            raise InputError(f"output pin {pin} is driven at IOLDO by {iologic}, not by an I/O cell")
         pad_low, pad_high = timing.pio(cell, "PADDO", "PAD")
         wire = timing.route(cell, "IOLDO")
-        gear_low, gear_high = timing.delays["oddr"]
-        clock, root = timing.clock_arrival(iologic, "ECLK")
-        rows.append([pin, "out", f"gearing ({short(iologic)})", root,
-                     ns(gear_low + wire + pad_low, gear_high + wire + pad_high), ns(clock, clock),
-                     "edge clock to pad"])
+        if geared(design, iologic):
+            launch_low, launch_high = timing.delays["oddr"]
+            clock, root = timing.clock_arrival(iologic, "ECLK")
+            registers, kind, note = f"gearing ({short(iologic)})", "gearing", "edge clock to pad"
+        else:
+            launch_low, launch_high = crossings.arc_range(timing.delays["cells"], "IOLOGIC:MODE=OREG", "CLK", "IOLDO",
+                                                          path=str(timing.delays["path"]))
+            clock, root = timing.clock_arrival(iologic, "CLK")
+            registers, kind, note = f"1 ({short(iologic)})", design.type(iologic), "register in the I/O cell to pad"
+        rows.append({"direction": "out", "registers": registers, "count": 1, "kind": kind, "clock_from": root,
+                     "pad": [launch_low + wire + pad_low, launch_high + wire + pad_high], "clock": [clock, clock],
+                     "note": note, "parts": {"launch": [launch_low, launch_high], "wire": wire,
+                                             "buffer": [pad_low, pad_high]}})
         return rows
     for port, target in (("I", "PADDO"), ("T", "PADDT")):
         bit = design.net(cell, port)
@@ -158,17 +194,20 @@ def output_rows(timing, pin, cell):
         pad_low, pad_high = timing.pio(cell, target, "PAD")
         arrivals = timing.arrivals.at(bit)
         if not arrivals:
-            rows.append([pin, "out", "constant", "-", "-", "-", f"{port} pin"])
+            rows.append({"direction": "out", "registers": "constant", "count": 0, "kind": "constant",
+                         "clock_from": "-", "pad": None, "clock": None, "note": f"{port} pin", "parts": {}})
         for domain, (low, high, launches) in sorted(arrivals.items()):
             clocks = [timing.clock_arrival(launch, "CLK") for launch, _ in launches
                       if design.type(launch) == "TRELLIS_FF"]
             roots = sorted({root for _, root in clocks})
-            clock_text = ns(min(arrival for arrival, _ in clocks), max(arrival for arrival, _ in clocks)) \
-                if clocks else "-"
             first = short(sorted(launches)[0][0])
-            rows.append([pin, "out" if port == "I" else "enable", f"{len(launches)} ({first})",
-                         ", ".join(roots) or domain, ns(low + wire + pad_low, high + wire + pad_high), clock_text,
-                         "register to pad" if port == "I" else "output enable"])
+            rows.append({"direction": "out" if port == "I" else "enable", "registers": f"{len(launches)} ({first})",
+                         "count": len(launches), "kind": "TRELLIS_FF", "clock_from": ", ".join(roots) or domain,
+                         "pad": [low + wire + pad_low, high + wire + pad_high],
+                         "clock": [min(arrival for arrival, _ in clocks), max(arrival for arrival, _ in clocks)]
+                         if clocks else None,
+                         "note": "register to pad" if port == "I" else "output enable",
+                         "parts": {"launch_and_route": [low + wire, high + wire], "buffer": [pad_low, pad_high]}})
     if not rows:
         raise InputError(f"output pin {pin} has no connection inside the device")
     return rows
@@ -201,17 +240,24 @@ def run(arguments):
         direction = "out" if design.net(cell, "I") is not None or design.net(cell, "IOLDO") is not None else "in"
         rows = input_rows(timing, pin, cell) if direction == "in" else output_rows(timing, pin, cell)
         for row in rows:
-            table.append([interface_of(pin), row[0], site] + row[1:])
+            table.append({"interface": interface_of(pin), "pin": pin, "site": site, **row})
     lines = [f"Pad timing of {arguments.routed}, routed delays from nextpnr-ecp5 "
              f"({arguments.delays or 'reloaded design'}), cell and pad delays from {delays['path']}", "",
              "| Interface | Pin | Site | Direction | Registers | Clock from | Pad and route (ns) | "
              "Clock at register (ns) | Note |",
              "|---|---|---|---|---|---|---|---|---|"]
-    lines += ["| " + " | ".join(str(field) for field in row) + " |" for row in table]
+    for row in table:
+        fields = [row["interface"], row["pin"], row["site"], row["direction"], row["registers"], row["clock_from"],
+                  ns(*row["pad"]) if row["pad"] else "-", ns(*row["clock"]) if row["clock"] else "-",
+                  row["note"] or "-"]
+        lines.append("| " + " | ".join(str(field) for field in fields) + " |")
     text = "\n".join(lines) + "\n"
     if arguments.out:
         Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
         Path(arguments.out).write_text(text)
+    if arguments.json:
+        Path(arguments.json).parent.mkdir(parents=True, exist_ok=True)
+        Path(arguments.json).write_text(json.dumps({"routed": str(arguments.routed), "rows": table}, indent=1))
     print(text, end="")
     print(f"io_timing: {len(pins)} pins, {len(table)} rows")
     return 0
@@ -225,6 +271,7 @@ def main():
     parser.add_argument("--cache", default=str(ROOT / "build" / "crossings"), help="folder for extracted delays")
     parser.add_argument("--timing-db", default=str(crossings.TIMING_DB), help="Trellis ECP5 timing database folder")
     parser.add_argument("--out", help="also write the table here")
+    parser.add_argument("--json", help="also write the rows here with their figures in ps")
     arguments = parser.parse_args()
     return crossings.run_deep(lambda: run(arguments), "io_timing")
 

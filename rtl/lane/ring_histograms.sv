@@ -32,7 +32,10 @@ module ring_histograms (
 
   // Kept in distributed RAM, because the count's read-modify-write has to be short. The back end
   // reads a copy of each in block RAM, which takes the same writes a cycle later, so the
-  // distributed RAM needs no second read port.
+  // distributed RAM needs no second read port. The copies' read port follows the table builder's
+  // address in every cycle, so a count or a sweep can write the entry being read. The table
+  // builder takes a count only from a slot whose block is closed and not yet released, which no
+  // write touches, and the collision check is off to keep each copy in one DP16KD.
   (* ram_style = "distributed" *) logic [10:0] ll_cells [128];
   (* ram_style = "distributed" *) logic [10:0] ml_cells [256];
   (* ram_style = "distributed" *) logic [10:0] of_cells [64];
@@ -180,5 +183,30 @@ module ring_histograms (
     ml_count <= ml_cell;
     of_count <= of_out ? 11'd0 : of_cell;
   end
+
+`ifndef SYNTHESIS
+  // read during write
+  // A copy's read is undefined when the same entry is written in that cycle. The table builder
+  // tags each address it uses. The lane does not bring the tag here, so it is taken by hierarchical
+  // name and registered with the address. Literal length codes from 32 and offset codes from 16
+  // read an aliased entry whose count is replaced by zero, so their reads are not used.
+  logic read_used;
+
+  always_ff @(posedge clk)
+    read_used <= lane.tables.read_tag[$bits(lane.tables.read_tag) - 1];
+
+  always_ff @(posedge clk) begin
+    if (!reset && read_used) begin
+      if (copy_ll_write && copy_ll_address == {slot_q, ll_q[4:0]} && !ll_q[5])
+        $error("histogram copy: literal length %0d of slot %0d is read in the cycle it is written", ll_q,
+               slot_q);
+      if (copy_ml_write && copy_ml_address == {slot_q, ml_q})
+        $error("histogram copy: match length %0d of slot %0d is read in the cycle it is written", ml_q,
+               slot_q);
+      if (copy_of_write && copy_of_address == {slot_q, of_q[3:0]} && !of_q[4])
+        $error("histogram copy: offset %0d of slot %0d is read in the cycle it is written", of_q, slot_q);
+    end
+  end
+`endif
 
 endmodule

@@ -2,7 +2,8 @@
 // sequence number) while its header and payload go into a small ring, and the ring
 // releases the packet to the receive FIFO only once its CRC word has matched. The
 // first error stops the deframer and is reported with its cause until the rx link
-// reset, which every loss of the link asserts.
+// reset, which every loss of the link asserts. A slipped idle word just behind a
+// broken header or CRC turns that error into a loss of word alignment.
 module rx_deframer
   import link_pkg::*;
 #(
@@ -31,6 +32,23 @@ module rx_deframer
 
   localparam int DATA_MAX = 16;
 
+  // Input copy of the word and its trained flag. The training is placed far from the
+  // decode below, so that wire gets a cycle of its own.
+  logic [31:0] word_in;
+  logic        trained_in;
+
+  always_ff @(posedge clk_rx) begin
+    word_in <= word;
+  end
+
+  always_ff @(posedge clk_rx or posedge reset) begin
+    if (reset) begin
+      trained_in <= 1'b0;
+    end else begin
+      trained_in <= trained;
+    end
+  end
+
   // Header decode, one cycle ahead of the packet state. A header that goes into the
   // ring and the ring's last-word flags are decided here too, because the ring's
   // write enable fans out to every distributed RAM slice of the ring.
@@ -40,6 +58,7 @@ module rx_deframer
   logic        store_any_q;
   logic        store_one_q;
   logic        idle_like_q;
+  logic        rotated_q;
   logic        header_ok_q;
   logic        train_q;
   logic        forward_q;
@@ -49,6 +68,7 @@ module rx_deframer
   logic [31:0] word_crc_q;
 
   logic        idle_like;
+  logic        rotated;
   logic        header_ok;
   logic        forward;
   logic [7:0]  payload;
@@ -62,16 +82,14 @@ module rx_deframer
   // A word whose every nibble is a rotation of 0x3, or of type 0xC, cannot be a header.
   // Such a word at a header position is the idle word seen through a bit slip.
   always_comb begin
-    idle_like = word[31:28] == 4'hc;
-    if (!idle_like) begin
-      idle_like = 1'b1;
-      for (int pair = 0; pair < 8; pair++) begin
-        case (word[4 * pair +: 4])
-          4'h3, 4'h6, 4'h9, 4'hc: ;
-          default: idle_like = 1'b0;
-        endcase
-      end
+    rotated = 1'b1;
+    for (int pair = 0; pair < 8; pair++) begin
+      case (word_in[4 * pair +: 4])
+        4'h3, 4'h6, 4'h9, 4'hc: ;
+        default: rotated = 1'b0;
+      endcase
     end
+    idle_like = word_in[31:28] == 4'hc || rotated;
   end
 
   always_comb begin
@@ -79,28 +97,28 @@ module rx_deframer
     forward   = 1'b0;
     payload   = '0;
     store     = '0;
-    case (word[31:28])
+    case (word_in[31:28])
       TYPE_OPEN: begin
-        header_ok = word[7:0] == 8'd1 && word[11:10] != 2'd3;
+        header_ok = word_in[7:0] == 8'd1 && word_in[11:10] != 2'd3;
         forward   = 1'b1;
         payload   = 8'd1;
         store     = 5'd1;
       end
       TYPE_DATA: begin
-        header_ok = word[11:10] != 2'd3;
+        header_ok = word_in[11:10] != 2'd3;
         forward   = 1'b1;
-        payload   = word[7:0];
-        if (word[7:0] <= 8'(DATA_MAX)) store = 5'(word[7:0]);
+        payload   = word_in[7:0];
+        if (word_in[7:0] <= 8'(DATA_MAX)) store = 5'(word_in[7:0]);
       end
       TYPE_TXCREDIT: begin
         header_ok = 1'b1;
         forward   = 1'b1;
       end
       TYPE_IDLE: begin
-        header_ok = word[7:0] == 8'd0;
+        header_ok = word_in[7:0] == 8'd0;
       end
       TYPE_TRAIN: begin
-        header_ok = word[7:0] == 8'd14;
+        header_ok = word_in[7:0] == 8'd14;
         payload   = 8'd14;
       end
       default: ;
@@ -109,35 +127,36 @@ module rx_deframer
 
   // Length flags straight from the word, in parallel with the muxes above, so that
   // each is one compare deep. A length of one stores one word and is one payload word.
-  assign type_open    = word[31:28] == TYPE_OPEN;
-  assign type_data    = word[31:28] == TYPE_DATA;
-  assign store_any    = type_open || (type_data && word[7:0] != '0 && word[7:0] <= 8'(DATA_MAX));
-  assign store_one    = type_open || (type_data && word[7:0] == 8'd1);
-  assign payload_none = !(type_open || word[31:28] == TYPE_TRAIN || (type_data && word[7:0] != '0));
+  assign type_open    = word_in[31:28] == TYPE_OPEN;
+  assign type_data    = word_in[31:28] == TYPE_DATA;
+  assign store_any    = type_open || (type_data && word_in[7:0] != '0 && word_in[7:0] <= 8'(DATA_MAX));
+  assign store_one    = type_open || (type_data && word_in[7:0] == 8'd1);
+  assign payload_none = !(type_open || word_in[31:28] == TYPE_TRAIN || (type_data && word_in[7:0] != '0));
 
   // A packet or a loss can start only at a trained word that is not idle
   always_ff @(posedge clk_rx or posedge reset) begin
     if (reset) begin
       start_q <= 1'b0;
     end else begin
-      start_q <= trained && word != IDLE_WORD;
+      start_q <= trained_in && word_in != IDLE_WORD;
     end
   end
 
   // The idle word is idle-like too, so a header that fits and is forwarded is never idle
   always_ff @(posedge clk_rx) begin
-    word_q         <= word;
+    word_q         <= word_in;
     ring_header_q  <= forward && header_ok && !idle_like;
     store_any_q    <= store_any;
     store_one_q    <= store_one;
     idle_like_q    <= idle_like;
+    rotated_q      <= rotated;
     header_ok_q    <= header_ok;
-    train_q        <= word[31:28] == TYPE_TRAIN;
+    train_q        <= word_in[31:28] == TYPE_TRAIN;
     forward_q      <= forward;
     payload_q      <= payload;
     payload_none_q <= payload_none;
     store_q        <= store;
-    word_crc_q     <= crc_shift(word);
+    word_crc_q     <= crc_shift(word_in);
   end
 
   // Ring of checked and unchecked packet words. The fill is compared one cycle late
@@ -216,9 +235,10 @@ module rx_deframer
   logic [3:0]          failed_cause;
   logic                taken;
   logic [1:0]          error_delay;
+  logic                slipped_idle;
+  logic                slipped_before;
 
-  // Failures found in this cycle, one flag each, in the order they win in: the
-  // packet before this word first, then this word
+  // Failures found in this cycle, one flag each
   localparam int FAIL_CRC       = 5;
   localparam int FAIL_TRAIN     = 4;
   localparam int FAIL_SEQUENCE  = 3;
@@ -258,12 +278,28 @@ module rx_deframer
     fail[FAIL_SEQUENCE] = verdict && !crc_bad && !verdict_train && sequence_bad;
   end
 
+  // A slip of two or three bits in the idle words first gives one spliced word, which
+  // fails as a header of an unknown type, and a slip inside a packet breaks the CRC.
+  // Slipped idle words follow in both cases, so the cause is chosen with the two words
+  // after a CRC word in view, or the one after a header. Only whole rotations count
+  // here, because a payload word of type 0xC is common.
+  assign slipped_idle = start_q && rotated_q;
+
+  always_ff @(posedge clk_rx or posedge reset) begin
+    if (reset) begin
+      slipped_before <= 1'b0;
+    end else begin
+      slipped_before <= slipped_idle;
+    end
+  end
+
   always_comb begin
-    if (failures[FAIL_CRC]) failed_cause = CAUSE_CRC;
-    else if (failures[FAIL_TRAIN]) failed_cause = CAUSE_FRAMING;
+    if (failures[FAIL_TRAIN]) failed_cause = CAUSE_FRAMING;
     else if (failures[FAIL_SEQUENCE]) failed_cause = CAUSE_SEQUENCE;
-    else if (failures[FAIL_OVERRUN]) failed_cause = CAUSE_OVERRUN;
     else if (failures[FAIL_ALIGNMENT]) failed_cause = CAUSE_ALIGNMENT;
+    else if ((failures[FAIL_CRC] || failures[FAIL_HEADER]) && (slipped_idle || slipped_before)) failed_cause = CAUSE_ALIGNMENT;
+    else if (failures[FAIL_CRC]) failed_cause = CAUSE_CRC;
+    else if (failures[FAIL_OVERRUN]) failed_cause = CAUSE_OVERRUN;
     else failed_cause = CAUSE_FRAMING;
   end
 

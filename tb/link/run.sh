@@ -1,6 +1,6 @@
 #!/bin/sh
 # Host link testbench from the pins on the ECP5 models, and a wrong expectation that must fail.
-# With the argument "plants", broken copies of the RTL must fail too (about ten minutes).
+# With the argument "plants", broken copies of the RTL must fail too (about seventeen minutes).
 set -eu
 
 mode=${1:-check}
@@ -70,6 +70,12 @@ plant forward_unchecked link/rx_deframer.sv "if (release_packet) checked_pointer
   "checked_pointer <= write_pointer;"
 plant slip_as_framing link/rx_deframer.sv "else if (failures[FAIL_ALIGNMENT]) failed_cause = CAUSE_ALIGNMENT;" \
   "else if (failures[FAIL_ALIGNMENT]) failed_cause = CAUSE_ALIGNMENT ^ 4'd1;"
+plant slip_behind_ignored link/rx_deframer.sv "assign slipped_idle = start_q && rotated_q;" "assign slipped_idle = 1'b0;"
+plant slip_on_idle_word link/rx_deframer.sv "assign slipped_idle = start_q && rotated_q;" "assign slipped_idle = rotated_q;"
+plant slip_on_type_c link/rx_deframer.sv "assign slipped_idle = start_q && rotated_q;" \
+  "assign slipped_idle = start_q && idle_like_q;"
+plant train_at_crc_unchecked link/rx_deframer.sv \
+  "fail[FAIL_TRAIN]    = verdict && !crc_bad && verdict_train && numbered;" "fail[FAIL_TRAIN]    = 1'b0;"
 plant no_keepalive link/tx_framer.sv "end else if (keepalive_due) begin" "end else if (1'b0) begin"
 plant no_sequence_stamp link/tx_framer.sv "assign header         = {fifo_word[31:28], sequence_number, fifo_word[19:0]};" \
   "assign header         = fifo_word[31:0];"

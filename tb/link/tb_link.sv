@@ -244,8 +244,13 @@ module tb_link;
   logic [31:0] host_line [$];
   bit          host_line_start [$];
   int          host_gate_words = 0;
-  bit          host_slip = 1'b0;
+  // A slip of host_slip_bits leaves that many bits out of a word from bit host_slip_at on, so
+  // the stream moves early. -1 sends one bit slot twice at the end of a word, so it moves late.
+  int          host_slip_bits = 0;
+  int          host_slip_at = 1;
+  bit          host_slip_in_payload = 1'b0;
   realtime     host_slip_time = 0.0;
+  bit          host_train_after_grant = 1'b0;
   realtime     host_last_crc_sent = 0.0;
   bit          host_line_crc [$];
   realtime     host_clock_stopped_at = 0.0;
@@ -275,14 +280,16 @@ module tb_link;
     end
   end
 
-  task automatic host_next_word(output logic [31:0] word, output bit gated, output bit is_crc);
+  task automatic host_next_word(output logic [31:0] word, output bit gated, output bit is_crc, output bit is_payload);
     is_crc = 1'b0;
+    is_payload = 1'b0;
     if (host_training || host_force_train || host_train_index != 0) begin
       host_force_train = 1'b0;
       word = train_word(host_train_index);
       host_train_index = (host_train_index + 1) % 16;
     end else if (host_line.size() != 0) begin
       word = host_line.pop_front();
+      is_payload = !host_line_start[0] && !host_line_crc[0];
       if (host_line_start.pop_front()) host_since_start = 0;
       is_crc = host_line_crc.pop_front();
     end else if (host_keepalive && host_since_start >= 255) begin
@@ -306,23 +313,30 @@ module tb_link;
     bit          gated;
     bit          gated_before;
     bit          is_crc;
+    bit          is_payload;
+    int          slip;
     host_bit_time = 2.0 / (1.0 + host_ppm * 1.0e-6);
     gated_before = 1'b0;
     forever begin
-      host_next_word(word, gated, is_crc);
+      host_next_word(word, gated, is_crc, is_payload);
       if (gated && !gated_before) host_clock_stopped_at = $realtime;
       if (!gated && gated_before) host_clock_started_at = $realtime;
       gated_before = gated;
+      slip = 0;
+      if (host_slip_bits != 0 && (is_payload || !host_slip_in_payload)) begin
+        slip = host_slip_bits;
+        host_slip_bits = 0;
+        host_slip_time = $realtime;
+      end
       for (int bit_index = 0; bit_index < 4; bit_index++) begin
+        if (slip > 0 && bit_index >= host_slip_at && bit_index < host_slip_at + slip) continue;
         for (int pair = 0; pair < 8; pair++) host_bits[pair] = word[4 * pair + 3 - bit_index];
         if (!gated) rx_clk_p = !rx_clk_p;
         #(host_bit_time);
       end
       if (is_crc && !gated) host_last_crc_sent = $realtime;
-      // One extra bit slot on every pair and the clock moves the word boundary by a bit
-      if (host_slip) begin
-        host_slip = 1'b0;
-        host_slip_time = $realtime;
+      // One extra bit slot on every pair and the clock
+      if (slip < 0) begin
         rx_clk_p = !rx_clk_p;
         #(host_bit_time);
       end
@@ -404,6 +418,15 @@ module tb_link;
       if (sb_rx_trained && !host_grant_sent) begin
         host_grant_sent = 1'b1;
         host_queue_packet({TXCREDIT, 8'h00, 8'h00, 2'b00, 1'b0, 1'b1, 8'd8}, no_payload, 0, 1'b1);
+        // A TRAIN packet straight after the grant's CRC word, before the card counts the grant
+        if (host_train_after_grant) begin
+          host_train_after_grant = 1'b0;
+          for (int index = 0; index < 16; index++) begin
+            host_line.push_back(train_word(index));
+            host_line_start.push_back(index == 0);
+            host_line_crc.push_back(1'b0);
+          end
+        end
       end
       wait (!sb_rx_trained || !host_training);
       #10;
@@ -681,6 +704,13 @@ module tb_link;
     end
   end
 
+  // Failures of a TRAIN packet at its CRC word
+  int train_at_crc = 0;
+
+  always @(posedge dut_link.clk_rx) begin
+    if (!dut_link.rx_link_reset && dut_link.deframer.failures[4] && dut_link.deframer.state != 2'd3) train_at_crc++;
+  end
+
   // The deframer keeps its valid flag in a flop, and it must match the ring's pointers
   always @(posedge dut_link.clk_rx) begin
     if (!dut_link.rx_link_reset) begin
@@ -777,6 +807,26 @@ module tb_link;
     check(int'(rx_packets - rx_packets_at_loss) - int'(host_sequence) inside {[-1:2]},
           $sformatf("%s: RX_PACKETS moved by %0d across the training, the host sent %0d numbered packets", what,
                     rx_packets - rx_packets_at_loss, host_sequence));
+  endtask
+
+  // A slip in the idle words is found within 0.2 us, and one inside a packet at its CRC word
+  task automatic slip(input int bits, input int at, input bit in_packet, input string what);
+    host_keepalive = 1'b0;
+    host_wait_idle();
+    host_slip_at = at;
+    host_slip_in_payload = in_packet;
+    host_slip_bits = bits;
+    if (in_packet) host_data(8'h58, 2'd1, 8);
+    expect_loss(4'd5, what);
+    host_slip_in_payload = 1'b0;
+    if (in_packet) begin
+      $display("%s: sb_rx_trained fell %.0f ns after the CRC word", what, loss_time - host_last_crc_sent);
+      check(loss_time - host_last_crc_sent < 200.0, $sformatf("%s not found within 0.2 us of the CRC word", what));
+    end else begin
+      $display("%s: sb_rx_trained fell %.0f ns after the slip", what, loss_time - host_slip_time);
+      check(loss_time - host_slip_time < 200.0, $sformatf("%s not found within 0.2 us", what));
+    end
+    retrain(4'd5, what);
   endtask
 
   // Host traffic of every length with its check in the core
@@ -922,8 +972,9 @@ module tb_link;
     check(card_keepalives - keepalives >= 3, "no keepalive IDLE packets from the card");
     check(card_longest_gap <= 256, $sformatf("card packet starts %0d words apart", card_longest_gap));
 
-    // CRC error
+    // CRC error, with a packet straight behind it whose first payload word has type 0xC
     host_data(8'h50, 2'd0, 4, 1);
+    host_queue_packet(data_header(8'h53, 2'd0, 2), '{32'hC123_4567, 32'h0000_0000}, 0, 1'b0);
     expect_loss(4'd3, "CRC error");
     if (wrong_expectation) begin
       $display("FAIL wrong expectation run stops here, %0d of %0d checks failed", errors, checks);
@@ -942,6 +993,14 @@ module tb_link;
     expect_loss(4'd4, "lane 3");
     retrain(4'd4, "lane 3");
 
+    // One damaged idle word among good ones is no slip
+    host_wait_idle();
+    host_line.push_back(32'hD3C3_C3C3);
+    host_line_start.push_back(1'b1);
+    host_line_crc.push_back(1'b0);
+    expect_loss(4'd4, "damaged idle word");
+    retrain(4'd4, "damaged idle word");
+
     // Sequence gap, then TRAIN after a numbered packet
     host_data(8'h52, 2'd0, 2, 2);
     expect_loss(4'd6, "sequence gap");
@@ -949,17 +1008,25 @@ module tb_link;
     host_wait_idle();
     host_force_train = 1'b1;
     expect_loss(4'd4, "TRAIN after numbered");
-    retrain(4'd4, "TRAIN after numbered");
 
-    // Loss of bit alignment in the idle words
+    // A TRAIN straight behind the first numbered packet after training passes the header check,
+    // because that packet is not yet counted, and fails at its CRC word
+    train_at_crc = 0;
+    host_train_after_grant = 1'b1;
+    expect_loss(4'd4, "TRAIN after the grant", 100us);
+    check(train_at_crc == 1, $sformatf("TRAIN after the grant failed at its CRC word %0d times", train_at_crc));
+    retrain(4'd4, "TRAIN after the grant");
+
+    // Bit slips in the idle words, early by one to three bits inside a word and late by one
+    // at a word boundary, then inside a packet
     host_traffic();
-    host_keepalive = 1'b0;
-    host_wait_idle();
-    host_slip = 1'b1;
-    expect_loss(4'd5, "bit slip");
-    $display("bit slip: sb_rx_trained fell %.0f ns after the slip", loss_time - host_slip_time);
-    check(loss_time - host_slip_time < 200.0, "bit slip not found within 0.2 us");
-    retrain(4'd5, "bit slip");
+    slip(1, 1, 1'b0, "slip of 1 bit");
+    slip(2, 1, 1'b0, "slip of 2 bits");
+    slip(3, 1, 1'b0, "slip of 3 bits");
+    slip(2, 2, 1'b0, "slip of 2 bits at bit 2");
+    slip(-1, 0, 1'b0, "late slip of 1 bit");
+    slip(2, 2, 1'b1, "slip of 2 bits in a packet");
+    slip(-1, 0, 1'b1, "late slip in a packet");
 
     // Forwarded clock stopped for 1 us while packets were sent: they are lost, so the next is a gap
     host_wait_idle();
@@ -1098,7 +1165,7 @@ module tb_link;
   end
 
   initial begin
-    #2ms;
+    #3ms;
     $display("FAIL host link: time-out");
     $fatal(1);
   end

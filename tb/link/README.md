@@ -11,7 +11,7 @@ three RXCREDIT packets, and writes test packets into the transmit FIFO.
 
 ```
 make -C tb/link           # the testbench, its first training without a board reset, and its wrong expectation
-make -C tb/link plants    # and sixteen broken copies of the RTL, each of which must fail
+make -C tb/link plants    # and twenty broken copies of the RTL, each of which must fail
 make -C tb/link timing    # the link on the frozen pins at a third over its clocks
 make -C tb/link formal    # the deframer's valid flag against its ring pointers, bounded to 40 cycles
 ```
@@ -27,8 +27,8 @@ for the latest figures). `LINK_TIMING_OUT` moves its output folder.
 | CRC | The reference CRC against the worked values ("123456789", the OPEN example, TRAIN). The OPEN example goes both ways as packet 5 and must appear on the wire as 0x10517401, 0x03010000, 0xB3F5667E. Every packet the card sends is checked against the reference. |
 | Training | Every training ends within 46.5 us of the rx link release and the link is up within 100 us of the loss. Each time is printed. At least one training delays some pairs by a word. |
 | Receive path | Every packet the host sends arrives at the core intact and in order, DATA of 0 and 17 to 20 words as its header alone, a TXCREDIT with lane bits 3 with no loss, IDLE and TRAIN never. Packets with a bad CRC or a gap never reach the core. |
-| Losses | CRC error, unknown type, lane 3, sequence gap, TRAIN after a numbered packet, bit slip, clock stopped for 1 us with packets lost, clock stopped for 2.5 us, no packet for 4 us, receive FIFO overrun, a loss from the core held high past the loss, rx reset alone, tx reset alone and sb_link_reset_n. Each gives its cause and exactly one epoch step on the supervisor, the same epoch and cause in the core domain, one loss pulse to the core, and a STATUS after training with that epoch and cause. A 40 ns glitch on sb_link_reset_n is no loss. |
-| Timing of losses | Clock monitor at 2.0 to 2.15 us, receive watchdog at 4.0 to 4.2 us after the last intact packet, rx released 1.0 to 1.6 us after the clock returns, the gap found at the next packet. |
+| Losses | CRC error (with a packet straight behind it whose first payload word has type 0xC), unknown type, lane 3, one damaged idle word, sequence gap, TRAIN after a numbered packet, TRAIN straight after the first numbered packet (found at its CRC word), bit slips of one to three bits early and one bit late in the idle words and inside a packet, clock stopped for 1 us with packets lost, clock stopped for 2.5 us, no packet for 4 us, receive FIFO overrun, a loss from the core held high past the loss, rx reset alone, tx reset alone and sb_link_reset_n. Each gives its cause and exactly one epoch step on the supervisor, the same epoch and cause in the core domain, one loss pulse to the core, and a STATUS after training with that epoch and cause. A 40 ns glitch on sb_link_reset_n is no loss. |
+| Timing of losses | Clock monitor at 2.0 to 2.15 us, receive watchdog at 4.0 to 4.2 us after the last intact packet, rx released 1.0 to 1.6 us after the clock returns, the gap found at the next packet, a slip found within 0.2 us of the slip, or of the CRC word for a slip inside a packet. |
 | Transmit path | Pairs low in reset and TRAIN word 0 in the first cycle after it, TRAIN back to back until the grant, no packet before the grant, sequence numbers from 0, CRC, idle words between packets, IDLE packets at most 256 words apart when the core is silent, every packet the core wrote and nothing else, and none of the packets queued before a loss. |
 | Deframer | The registered valid flag towards the receive FIFO equals `checked_pointer != read_pointer` in every rx cycle out of reset. The formal target checks the same on the deframer alone with free inputs, and covers one checked word left while the FIFO is not ready, which this testbench does not reach. |
 | Transmit FIFO | The framer never finds the FIFO empty inside a packet, and the FIFO is not ready again until at least 8 core cycles after the core sees a loss. |
@@ -39,7 +39,8 @@ for the latest figures). `LINK_TIMING_OUT` moves its output folder.
 `+wrong_expectation` expects a wrong CRC word for the OPEN example and the wrong cause for the CRC error,
 and the run script requires that run to fail. The planted faults each remove one rule from a copy of
 the RTL (the CRC check, the sequence check, releasing only checked packets, the alignment cause, the
-keepalive, the sequence stamp, training until the grant, the purge, the core loss edge, the watchdog, the
+slipped idle word behind a failure, slipped idle words told from the idle word and from type 0xC, the TRAIN
+check at the CRC word, the keepalive, the sequence stamp, training until the grant, the purge, the core loss edge, the watchdog, the
 epoch step, the 32-edge clock return, the link reset filter length, TRAIN kept out of TX_PACKETS, the packet
 counters kept across losses, and the transmit edge clock restarted during a tx reset), and each copy must fail.
 
@@ -47,3 +48,7 @@ counters kept across losses, and the transmit edge clock restarted during a tx r
 
 The real core-side logic (`rtl/core/`) and the lanes are not in this testbench. Register reads of the
 link counters, a PLL lock loss and a board reset in mid-traffic are left to the top-level testbench.
+
+A slip inside a packet that another packet follows at once, and a slip in a header word, are not sent. The
+interface document allows a CRC or framing error for them, and the testbench does not check which one comes.
+Slips on some pairs only are not sent either.

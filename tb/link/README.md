@@ -17,7 +17,7 @@ make -C tb/link formal    # the deframer's valid flag against its ring pointers,
 ```
 
 Output is in `build/link/`. The timing target places seeds 1 to 3, or the seeds in `LINK_TIMING_SEEDS`,
-and exits nonzero when any clock misses its raised target on any seed (see `runs/2026-12-20-link-ooc-3.md`
+and exits nonzero when any clock misses its raised target on any seed (see `runs/2026-12-21-link-timing-4.md`
 for the latest figures). `LINK_TIMING_OUT` moves its output folder.
 
 ## What is checked

@@ -125,10 +125,28 @@ Words
 
 Pair *i* (0 to 7) carries bits 4\ *i*\ +3 down to 4\ *i* of every word, most
 significant bit first. Between packets the sender fills with the idle word
-0xC3C3C3C3. Each pair then carries 0x3 or 0xC, and any slip by one to three
-bits changes that nibble, so a receiver that loses its bit alignment sees it
-in the next idle word. A header position that holds type 0xC but is not
-exactly the idle word is a loss of word alignment.
+0xC3C3C3C3. Each pair then carries 0x3 or 0xC, and a slip by one to three
+bits turns that nibble into another rotation of 0x3, so a receiver that loses
+its bit alignment sees it in the idle words that follow. We call a word that
+is not the idle word but has a rotation of 0x3 in every nibble a slipped idle
+word (0x96969696, 0x3C3C3C3C and 0x69696969 once the stream has moved one,
+two and three bits early).
+
+The word in which the slip happens is spliced from two idle words. Depending
+on the bit at which the slip comes, it is the idle word, a slipped idle word
+or a header of an unknown type. A slip of two bits after the first bit of a
+word, for example, gives 0xB4B4B4B4 and then 0x3C3C3C3C. The receiver
+therefore declares a loss of word alignment in these cases:
+
+* a header position holds a slipped idle word, or a word of type 0xC that is
+  not the idle word,
+* a header fails its checks and the word after it is a slipped idle word,
+* a CRC word does not match and one of the two words after it is a slipped
+  idle word.
+
+Otherwise a header that fails is a framing error and a CRC word that does not
+match is a CRC error. A damaged idle word of a type other than 0xC, with good
+idle words after it, is a framing error.
 
 Packets
 ~~~~~~~
@@ -357,7 +375,10 @@ trained. It then sends, in this order and without waiting for credits:
 
 sb_link_up rises with the last word of the STATUS packet. Once a receiver has
 taken its first numbered packet, a TRAIN packet from the other side is a
-framing error.
+framing error. The card finds it at the TRAIN header, or at the TRAIN
+packet's own CRC word when the TRAIN header comes straight after the CRC word
+of the first numbered packet, because that packet is taken only in the cycle
+of the next header.
 
 Retrain time
 ^^^^^^^^^^^^
@@ -543,7 +564,10 @@ every packet, so it sends at most 64 payload words in 67 core cycles, about
 286 MB/s against the 226 MB/s that three lanes of random data need.
 
 The receive FIFO between the rx and core domains holds 1,024 words. It keeps
-each packet's header and payload, not its CRC word. Credits bound the DATA in
+each packet's header and payload, not its CRC word. The receiver offers a
+packet to the FIFO eight rx cycles (64 ns) after the packet's CRC word leaves
+the IDDRX2F cells, once that word has matched, and nine cycles after the bits
+of a pair that training delayed by a word. Credits bound the DATA in
 it to 30 packets of 17 words (510 words), which leaves 514 words for OPEN and
 TXCREDIT packets.
 
@@ -1194,11 +1218,12 @@ A loss of the link shows on the sideband and in the registers as follows, whatev
 Two causes need a word on how they arise and how long they take.
 
 A loss of word alignment (cause 5) follows a slip of the forwarded clock against the data by one to three bit
-times while the link to the card carries idle words. The next word in a header position is then not the idle word,
-but each of its nibbles is a rotation of 0x3 or its type is 0xC, which the receiver takes as a slipped idle word.
-sb_rx_trained and sb_link_up fall within 0.2 us of the first slipped word at the pins. A slip that lands inside a
-packet is found as a CRC error (cause 3) at that packet's CRC word instead, or as a framing error (cause 4) if the
-word after the packet is not a valid header or idle word.
+times. In the idle words the receiver finds it at the spliced word or the word after it, as the Words section
+describes, and sb_rx_trained and sb_link_up fall within 0.2 us of the first slipped word at the pins. A slip inside
+a packet breaks the packet's CRC, and the receiver reports cause 5 at that CRC word when idle words follow the
+packet, since one of the two words after the CRC word is then a slipped idle word. The loss then comes within
+0.2 us of the CRC word at the pins. When another packet follows at once, or the slip falls in a header, the slip
+can still be reported as a CRC or framing error (cause 3 or 4), because the words around it are not idle words.
 
 An overrun (cause 15) from a host that breaks its credits is found by the dispatcher. The first DATA packet that
 reaches it while the ten input FIFO entries of its lane are all held is discarded and counted in PROTOCOL_ERRORS,
@@ -1287,6 +1312,7 @@ writes. A W1C bit clears when 1 is written to it. Addresses not listed read 0 an
    0x07       IRQ_STATUS       W1C       0x00000000  0 fault (RO, set while FAULT is nonzero), 1 link_down, 2 link_up.
    0x08       SNAPSHOT         see text  0x00000000  0 request (write 1, reads 1 until done). 1 done (RO).
                                                      8 core, 9 rx, 10 tx, 11 osc stale (RO).
+   0x09       COMPRESSION      RW        0x00000001  0 repeat_tables, 1 lets a block repeat the previous block's tables.
    0x10 + 4n  LANEn_OBJECTS    RO        0           Frames of lane n ended with good status.
    0x11 + 4n  LANEn_ABORTS     RO        0           Frames of lane n ended with abort status.
    0x12 + 4n  LANEn_IN_BYTES   RO        0           Object bytes taken by lane n, modulo 2**32.
@@ -1316,6 +1342,15 @@ is a loss of the link, as the specification's reset table states. Writing 1 to b
 the frame ends. Every register then returns to its reset value, SOFT_RESET included, while traffic keeps running.
 A loss of PLL lock resets ctrl in the same way, because its clock comes from the PLL, and the supervisor holds it in
 reset until lock returns.
+
+Compression mode
+~~~~~~~~~~~~~~~~
+
+COMPRESSION bit 0 turns repeat-table mode on. A compressed block may then reuse, for each of its three codes, the
+table that the decoder holds from the previous compressed block of the same frame, when that costs fewer bits than
+a new table. With the bit at 0 every frame is coded exactly as in release 1.0. Each lane samples the bit when it
+starts an object, so a frame is coded in one mode throughout, and a write applies from the next object a lane
+starts. The bit is 1 after configuration and after every ctrl reset.
 
 Faults and interrupts
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1426,142 +1461,59 @@ When requests meet
 External timing budgets
 -----------------------
 
-The figures marked assumed stand for the host bridge, the board and the controller until their data is known. The
-ECP5 cell figures come from the Trellis timing data for speed grade 7 that nextpnr uses. nextpnr times none of
-these paths, because the edge clocks have no fabric registers and the pins have no external clock model. Figures
-marked routed are the pad-to-register delays of the committed seed of run 4, as ``scripts/io_timing.py`` gives
-them (pad buffer, wire and cell, with the clock buffers' own delays left out). The hand-off document lists them
-for every pin.
-
-The release run's committed seed gives the same figures for the link and oscillator pins, but its SPI and sideband
-pins sit farther from their first flops. With its figures the MISO setup margin below is 12.43 ns and the hold
-margin 49.86 ns (SCK 6.59 to 6.69 ns, MISO 8.27 to 8.88 ns), and the sideband fall after ``sb_link_reset_n`` comes
-at 105.51 ns (6.54 ns in, 8.97 ns out), 5.51 ns past the Sideband section's 100 ns. The tables keep run 4's rows.
+Each external interface has a budget below, generated by ``scripts/handoff_figures.py`` from the committed seed of
+the latest whole-design run, which the line above each set of tables names with its commit. The routed figures are
+the pad-to-register and register-to-pad delays that ``scripts/io_timing.py`` reads from the routed design (pad
+buffer, wire and cell, with the clock buffers' own delays left out), and the hand-off document lists them for every
+pin. Cell figures come from the Trellis timing data for speed grade 7 that nextpnr uses. The figures marked assumed
+stand for the host bridge, the board, the controller and the oscillator until their data is known, and they are set
+once, in ``scripts/io_budgets.py``. nextpnr times none of these paths, because the edge clocks have no fabric
+registers and the pins have no external clock model. Every margin is computed, and a margin below zero is marked
+not met.
 
 Receive link
 ~~~~~~~~~~~~
 
 The bit time is 2 ns. Each lane has a DELAYF between its pin and its IDDRX2F, and training sets it to the middle
 of that lane's eye as seen by the edge clock. Every static skew between clock and data therefore drops out, as long
-as the scan covers it.
+as the scan covers it. The routed rows give each path as a range over the eight lanes, so they also show how far
+the lanes differ from each other.
 
-.. table:: Receive link, static terms
+.. include:: generated/budget_receive.rst
 
-   =====================================================================================================  =========  ======================================
-   Static skew, removed by the scan                                                                       Figure     Source
-   =====================================================================================================  =========  ======================================
-   Host bridge output skew, any data pair to the clock                                                    +/-200 ps  assumed
-   Board trace mismatch within the group, +/-5 mm at 7 ps/mm                                              +/-35 ps   assumed
-   Pad to the IDDRX2F's ECLK (815 to 817 ps) against pad to its data input (515 to 517 ps)                +300 ps    routed, run 4
-   ECLKSYNCB, edge clock buffer and DELAYF base delay, on top of the routed figure                        not known  not in the timing data we have
-   DELAYF range, 128 settings of 25 ps                                                                    3,200 ps   ECP5 figure as used in public designs,
-                                                                                                                     not checked against the data sheet
-   =====================================================================================================  =========  ======================================
+The scan covers more than one and a half bit times, so for any clock-to-data phase at least one eye centre lies
+well inside the scanned range, and the host bridge's clock phase does not matter either (edge or centre aligned).
+At the nominal figures the scan sees the run of error-free settings that the eye table gives, and the lane is set to
+its middle.
 
-In run 4 the eight data paths were equal to within 2 ps, and so were the eight clock paths, so nearly all of the
-static skew comes from outside the device and from the buffers that the timing data leaves out.
-
-The scan covers 1.6 bit times, so for any clock-to-data phase at least one eye centre lies 600 ps or more inside
-the scanned range. The host bridge's clock phase does not matter either (edge or centre aligned).
-
-.. table:: Receive link, eye
-
-   ========================================================  =====  ============================
-   Receive eye at 500 Mb/s                                   ps     Source
-   ========================================================  =====  ============================
-   Bit time                                                  2,000
-   Host bridge transmit jitter, peak to peak                 -150   assumed
-   Duty-cycle distortion of the forwarded clock              -100   assumed
-   Inter-symbol interference and crosstalk on the board      -100   assumed
-   Eye at the card's pins                                    1,650
-   IDDRX2F setup and hold at ECLK (365 + 55)                 -420   Trellis timing data, speed 7
-   Edge clock jitter inside the FPGA                         -50    assumed
-   DELAYF step, half a step each way                         -25    25 ps step
-   Drift after training, voltage and temperature, +/-100 ps  -200   assumed
-   Margin, split either side of the sampling point           955    +/-477 ps
-   ========================================================  =====  ============================
-
-At the nominal figures the scan sees about 1,230 ps of error-free settings (1,650 less 420), close to 49 taps, and
-the lane is set to the middle of that run. The forwarded clock's half period of at least 1,950 ps also clears the
-IDDRX2F's minimum ECLK pulse width of 1,524 ps.
-
-The centring is what makes this budget close. With one fixed delay for all lanes, the +/-235 ps of host and board
-skew would come out of the +/-477 ps margin, leaving +/-242 ps, and only if the clock insertion delay were known
-exactly. It is not in the timing data we have, so a fixed delay would have no margin we could show.
+The centring is what makes this budget close. With one fixed delay for all lanes, the host and board skew of the
+static table would come out of the margin, as the eye table's fixed-delay row shows, and that row only holds if the
+clock insertion delay is known exactly. It is not in the timing data we have, so a fixed delay would have no margin
+we could show.
 
 Transmit link
 ~~~~~~~~~~~~~
 
 The card sends ``tx_clk`` through the same ODDRX2F and LVDS driver as the data, from the same edge clock, so clock
-and data leave with their edges aligned. The host bridge is assumed to centre its sampling point per lane from the
-training pattern, as our receiver does.
+and data leave with their edges aligned, and the spread of the routed edge-clock-to-pad delay over the nine sites
+counts as skew. The host bridge is assumed to centre its sampling point per lane from the training
+pattern, as our receiver does. nextpnr does not model the edge clock buffers, so the skew across the bank stays
+assumed.
 
-.. table:: Transmit link, eye
-
-   ===================================================================================================  =====  ============================
-   Transmit eye at 500 Mb/s, at the host bridge                                                         ps     Source
-   ===================================================================================================  =====  ============================
-   Bit time                                                                                             2,000
-   Same cells and wires for clock and data, ECLK to pad 2,242 to 2,254 ps, spread as skew               -12    routed, run 4
-   Edge clock skew across the nine bank 3 sites, +/-50 ps                                               -100   assumed
-   Package skew, +/-30 ps                                                                               -60    assumed
-   PLL output jitter between edges a bit apart                                                          -100   assumed
-   Board trace mismatch, +/-35 ps                                                                       -70    assumed
-   Eye at the host bridge's pins                                                                        1,658
-   Host bridge setup and hold                                                                           -400   assumed
-   Host bridge drift after its training, +/-100 ps                                                      -200   assumed
-   Margin, split either side of the host's sampling point                                               1,058  +/-529 ps
-   ===================================================================================================  =====  ============================
-
-The ECLK-to-pad figure is the ODDRX2F (1,131 to 1,141 ps), 100 ps of wire and the LVDS driver (1,011 to 1,013
-ps), the same at all nine sites. The routed edge clock reaches the nine ODDRX2F cells 250 ps after the PLL output at
-every site, but nextpnr does not model the edge clock buffers, so the skew across the bank stays assumed.
-
-The ODDRX2F's minimum ECLK pulse width of 1,425 ps leaves 575 ps against the 2,000 ps half period at 250 MHz.
+.. include:: generated/budget_transmit.rst
 
 SPI port
 ~~~~~~~~
 
 The ctrl clock has a 20 ns period, so the first flop sees an SCK edge 0 to 20 ns after the edge reaches its input.
-The slice acts two ctrl cycles later, 40 to 60 ns after that. An edge that lands in a flop's aperture is caught by that
-ctrl edge or the next, which keeps the bound at one period. The pad figures are routed. The ctrl clock reaches
-the SCK, MOSI and MISO registers at the same time (0.15 ns after the PLL output in run 4), so it drops out of both
-tables.
+The slice acts two ctrl cycles later. An edge that lands in a flop's aperture is caught by that ctrl edge or the
+next, which keeps the bound at one period. The pad figures are routed, and so is the ctrl clock's arrival at the
+SCK, MOSI and MISO registers, so any difference between those arrivals is counted in both tables.
 
-.. table:: SPI, MOSI at the slice
+.. include:: generated/budget_spi.rst
 
-   =================================================================================  =====  =================
-   MOSI sampling                                                                      ns     Source
-   =================================================================================  =====  =================
-   SCK low time before the rising edge                                                45     controller, above
-   MOSI settles after the falling edge                                                -10    assumed
-   MOSI pad to flop (5.29 to 5.39) beyond SCK pad to flop (4.47 to 4.57), at most     -0.92  routed, run 4
-   Setup margin, since the sampling instant is at or after SCK reaches its flop       34.08
-   SCK high time after the rising edge                                                45     controller, above
-   Latest sampling instant after SCK reaches its flop                                 -20    one ctrl period
-   MOSI pad to flop beyond SCK pad to flop, at least                                  +0.72  routed, run 4
-   Hold margin                                                                        25.72
-   =================================================================================  =====  =================
-
-.. table:: SPI, MISO at the controller
-
-   ==================================================================  =====  ============================
-   MISO at the controller's rising edge                                ns     Source
-   ==================================================================  =====  ============================
-   SCK period                                                          100
-   SCK pad to the first synchronizer flop, 4.47 to 4.57                -4.57  routed, run 4
-   Latest MISO register update after that flop (20 + 40)               -60    synchronizer and edge detect
-   MISO register to pad, 6.81 to 7.42                                  -7.42  routed, run 4
-   Board delay, SCK out and MISO back                                  -2     assumed
-   Controller setup                                                    -10    assumed
-   Setup margin                                                        16.01
-   Earliest MISO change after the sampling edge (4.47 + 40 + 6.81)     51.28  synchronizer, routed pads
-   Controller hold                                                     -5     assumed
-   Hold margin                                                         46.28
-   ==================================================================  =====  ============================
-
-The slice would still meet setup at a period of 84 ns (74 ns to a valid bit at the controller plus 10 ns setup),
-about 11.9 MHz, so 10 MHz keeps 16 ns in hand.
+The last row of the MISO table is the shortest SCK period at which the slice still meets the controller's setup,
+against the 100 ns of the 10 MHz that the controller may use.
 
 The turnaround byte gives the register file the time to fetch read data. The last address bit is taken on the 8th
 rising edge and the first data bit must be in the MISO register when the slice acts on the 16th. Eight SCK periods
@@ -1571,75 +1523,32 @@ the first data bit would be due at the same ctrl edge that takes the last addres
 Oscillator
 ~~~~~~~~~~
 
-.. table:: Oscillator
+.. include:: generated/budget_oscillator.rst
 
-   ========================================  ==================  =====================================
-   Oscillator and PLL                        Figure              Source
-   ========================================  ==================  =====================================
-   Frequency                                 100 MHz +/-50 ppm   assumed
-   Jitter                                    50 ps peak to peak  assumed
-   Duty cycle                                45 to 55 %          assumed
-   Phase detector, CLKI_DIV 2                50 MHz              range 3.125 to 400 MHz, as below
-   VCO, CLKFB_DIV 5 on CLKOP at CLKOP_DIV 3  750 MHz             range 400 to 800 MHz as used by the
-                                                                 Trellis PLL tool, not checked against
-                                                                 the data sheet
-   Lock time                                 50 us at most       assumed
-   Pad to the PLL's CLKI, dedicated path     1.21 to 1.30 ns     routed, run 4
-   Pad to the supervisor's flip-flops        4.69 to 4.79 ns     routed, run 4, without the DCCA's own
-                                                                 delay
-   ========================================  ==================  =====================================
-
-A +/-50 ppm oscillator moves every PLL clock by the same fraction, which is far inside the 12.5% rate margin of
+The oscillator's tolerance moves every PLL clock by the same fraction, which is far inside the 12.5% rate margin of
 the lanes. The host bridge receives with our forwarded clock, so the transmit link does not care about it. The
-receive link's clock comes from the host bridge's own reference, assumed +/-100 ppm, so the rx and core domains
-differ by up to 150 ppm, and the link sections size the crossing for it.
+receive link's clock comes from the host bridge's own reference, so the rx and core domains differ by the sum of
+the two tolerances that the table gives, and the link sections size the crossing for it.
 
 Sideband pins
 ~~~~~~~~~~~~~
 
 The sideband pins are levels with no clock at the board side, so their budget is the time from a change at one pin
 to the answer at another, and the shortest pulse that is taken. Every sideband register runs on the oscillator
-clock, which reaches the input and output registers at the same time (4.79 ns after the pad in run 4), so it drops
-out. An input reaches its first flop after the routed pad delay and is caught by the next oscillator edge, or the
-one after if it lands in the flop's aperture, which keeps the wait within one 10 ns period.
+clock. The first flop of ``sb_link_reset_n`` and the ``sb_rx_trained`` and ``sb_link_up`` registers are placed in
+the pins' I/O cells, which keeps fabric wire out of the response. An input reaches its first flop after the routed
+pad delay and is caught by the next oscillator edge, or by the one after if it lands in the flop's aperture, which
+keeps the wait within one 10 ns period and the flop's setup time. The oscillator clock reaches the I/O cells and the
+fabric at slightly different times, so the table counts the latest arrival at the output registers against the
+earliest at the first flop.
 
-.. table:: Sideband, sb_link_reset_n falling to sb_rx_trained and sb_link_up falling
+.. include:: generated/budget_sideband.rst
 
-   =============================================================  ======  ===============================
-   Step                                                           ns      Source
-   =============================================================  ======  ===============================
-   sb_link_reset_n pad to the first synchronizer flop             3.45    routed, run 4 (3.35 to 3.45)
-   Wait for the oscillator edge that takes it                     10      one period
-   Second synchronizer flop                                       10      one period
-   Six equal samples, the sixth of which asserts the link reset   60      supervisor filter
-   sb_rx_trained and sb_link_up registers                         10      one period
-   Register to pad                                                7.99    routed, run 4 (7.34 to 7.99)
-   Latest fall at the pins                                        101.44
-   Bound given in the Sideband section                            100
-   Margin                                                         -1.44   not met
-   =============================================================  ======  ===============================
-
-The routed pads take the response 1.44 ns past the 100 ns that the Sideband section gives, so that figure does not
-hold at the pins. The logic alone takes at most 90 ns.
-
-.. table:: Sideband, pulses and the interrupt
-
-   ============================================================  ==============  =============================
-   Figure                                                        ns              Source
-   ============================================================  ==============  =============================
-   sb_board_reset_n pad to both flops of its reset synchronizer  4.14 to 5.08    routed, run 4
-   Shortest sb_link_reset_n low that is always taken             70              supervisor filter, 6 samples
-   sb_link_reset_n low from the host bridge                      1,000 at least  assumed
-   Shortest sb_link_reset_n high that always releases it         170             supervisor filter, 16 samples
-   IRQ register change to sb_irq_n pulled low at the pin         38.51           routed, run 4, see below
-   sb_irq_n release to a high level at the controller            not known       board pull-up and load
-   ============================================================  ==============  =============================
+The first table's margin row shows whether the response meets the 100 ns of the Sideband section at the routed
+pins. The logic alone takes nine oscillator periods.
 
 A pulse is always taken when it spans the filter's samples and one more period, because a sample at either end can
 land in the flop's aperture (6 x 10 + 10 ns low, 16 x 10 + 10 ns high). The interrupt path is the routed crossing
-from the ctrl register into the oscillator domain (1.29 ns in run 4), up to 10 ns to the next oscillator edge, two
-flops (20 ns) and the sb_irq_n register to the pad (6.61 to 7.22 ns in run 4).
-
-The host bridge's 1 us link reset leaves 930 ns over the shortest pulse that is always taken, and the interrupt
-is pulled low within 38.5 ns of its register bits, inside the 100 ns that the Sideband section gives. The release
-of ``sb_irq_n`` depends on the board's load capacitance, which is not known, so it is not budgeted.
+from the ctrl register into the oscillator domain, up to one oscillator period to the edge that takes it, two more
+flops, and the ``sb_irq_n`` register to the pad. The release of ``sb_irq_n`` depends on the board's pull-up and
+load capacitance, which are not known, so it is not budgeted.

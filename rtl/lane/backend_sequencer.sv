@@ -2,7 +2,8 @@
 // (only when the committed history differs from the block's speculative one), the table
 // builder and the encoder, decides raw or compressed, and has the block emitted. It also
 // starts each frame with its header and ends it with the checksum, or with an abort end
-// once an aborted object has no blocks left.
+// once an aborted object has no blocks left. The repeat mode comes from each block's descriptor,
+// and the table builder's held tables are cleared when a frame's first block is taken.
 module backend_sequencer
   import ring_pkg::*;
 (
@@ -13,6 +14,8 @@ module backend_sequencer
   input  logic        head_valid,
   input  logic [1:0]  head_object,
   input  logic        head_last,
+  input  logic        head_repeat_mode,
+  input  logic        head_first_block,
   input  logic [13:0] head_size,
   input  logic [13:0] head_literals,
   input  logic [10:0] head_sequences,
@@ -42,7 +45,12 @@ module backend_sequencer
   output logic        tables_start,
   input  logic        tables_done,
   input  logic [2:0]  rle,
+  input  logic [2:0]  repeated,
   input  logic [2:0][6:0] table_bytes,
+  output logic        repeat_enable,
+  output logic        records_clear,
+  output logic        decide,
+  output logic        decide_compressed,
 
   // encoder
   output logic        encoder_start,
@@ -78,10 +86,16 @@ module backend_sequencer
   logic     compressed;
 
   // Compressed body size, summed in steps: the headers and literals when the block is taken,
-  // the descriptions once the tables are built, and the bitstream after the encoder.
+  // the descriptions once the tables are built, and the bitstream after the encoder. A repeated
+  // code has no description.
   logic [14:0] fixed_size, size_sum;
   logic [8:0]  tables_size;
   logic [1:0]  literals_header_bytes;
+
+  function automatic logic [8:0] description_bytes(input logic code_rle, input logic code_repeated,
+                                                   input logic [6:0] code_bytes);
+    description_bytes = code_rle ? 9'd1 : code_repeated ? 9'd0 : 9'(code_bytes);
+  endfunction
 
   assign literals_header_bytes = head_literals < 14'd32 ? 2'd1 : head_literals < 14'd4096 ? 2'd2 : 2'd3;
 
@@ -89,8 +103,9 @@ module backend_sequencer
     if (state == BLOCK)
       fixed_size <= 15'(literals_header_bytes) + 15'(head_literals) + (head_sequences < 11'd128 ? 15'd2 : 15'd3);
     if (state == ENCODE)
-      tables_size <= (rle[0] ? 9'd1 : 9'(table_bytes[0])) + (rle[1] ? 9'd1 : 9'(table_bytes[1])) +
-                     (rle[2] ? 9'd1 : 9'(table_bytes[2]));
+      tables_size <= description_bytes(rle[0], repeated[0], table_bytes[0]) +
+                     description_bytes(rle[1], repeated[1], table_bytes[1]) +
+                     description_bytes(rle[2], repeated[2], table_bytes[2]);
     if (state == SIZE)
       size_sum <= fixed_size + 15'(tables_size) + 15'(stream_bytes);
   end
@@ -104,6 +119,17 @@ module backend_sequencer
   // The head block, the committed history and the flag are all steady in the cycle before BLOCK,
   // so the compare is registered there.
   always_ff @(posedge clk) history_differs <= !synced && committed != head_history_start;
+
+  // The ring shows no head block in the cycle after a release, so an aborted object is not ended
+  // in that cycle. Otherwise its frame would end while later closed blocks of it wait in the ring.
+  logic released, abort_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) released <= 1'b0;
+    else       released <= release_block;
+  end
+
+  assign abort_ready = object_aborted && digest_valid && !released;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -123,7 +149,7 @@ module backend_sequencer
               state      <= HEADER;
             end else if (head_valid && head_object == object_id) begin
               state <= BLOCK;
-            end else if (object_aborted && digest_valid) begin
+            end else if (abort_ready) begin
               state <= ABORT_WAIT;
             end
           end
@@ -150,9 +176,9 @@ module backend_sequencer
         SIZE:
           state <= DECIDE;
         DECIDE: begin
-          compressed <= !overflow && size_sum < 15'(head_size);
+          compressed <= decide_compressed;
           body_size  <= 14'(size_sum);
-          if (!overflow && size_sum < 15'(head_size)) begin
+          if (decide_compressed) begin
             if (recoded) committed <= recoded_history;
             synced <= !recoded;
           end else if (synced) begin
@@ -197,6 +223,14 @@ module backend_sequencer
   assign tables_start  = entered && state == TABLES;
   assign encoder_start = entered && state == ENCODE;
 
+  // repeat-table records
+  // The clear comes in the one cycle of BLOCK, so it is never with tables_start, and it comes for
+  // a first block without sequences too, which never runs the table builder.
+  assign repeat_enable     = head_repeat_mode;
+  assign records_clear     = state == BLOCK && head_first_block;
+  assign decide            = state == DECIDE;
+  assign decide_compressed = !overflow && size_sum < 15'(head_size);
+
   always_comb begin
     emit_start = entered && (state == HEADER || state == EMIT || state == CHECKSUM_WAIT || state == ABORT_WAIT);
     case (state)
@@ -218,7 +252,7 @@ module backend_sequencer
   assign release_block = state == EMIT && emit_done;
 
   assign digest_pop = (state == CHECKSUM && digest_valid) || (state == IDLE && object_valid && frame_open &&
-                      !(head_valid && head_object == object_id) && object_aborted && digest_valid);
+                      !(head_valid && head_object == object_id) && abort_ready);
   always_ff @(posedge clk) begin
     if (digest_pop) checksum <= digest;
   end

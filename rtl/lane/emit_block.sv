@@ -27,6 +27,7 @@ module emit_block #(
   input  logic [13:0] body_size,
   input  logic [10:0] sequences,
   input  logic [2:0]  rle,
+  input  logic [2:0]  repeated,
   input  logic [2:0][7:0] rle_symbol,
   input  logic [2:0][6:0] table_bytes,
   input  logic [2:0][TABLE_ADDRESS_BITS-1:0] table_base,
@@ -88,9 +89,15 @@ module emit_block #(
   logic [23:0] sequences_header;
   logic [1:0]  sequences_header_bytes;
   logic        compressed;
+  logic [2:0][1:0] modes;
 
   assign compressed   = job == KIND_COMPRESSED;
   assign block_header = {7'd0, compressed ? body_size : block_size, compressed, 1'b0, block_last};
+
+  // symbol compression modes: 1 RLE, 2 FSE, 3 repeat
+  for (genvar code = 0; code < 3; code++) begin : mode_fields
+    assign modes[code] = {!rle[code], rle[code] || repeated[code]};
+  end
 
   always_comb begin
     if (literals < 14'd32) begin
@@ -104,11 +111,10 @@ module emit_block #(
       literals_header_bytes = 2'd3;
     end
     if (sequences < 11'd128) begin
-      sequences_header       = {8'd0, ~rle[0], rle[0], ~rle[2], rle[2], ~rle[1], rle[1], 2'b00, sequences[7:0]};
+      sequences_header       = {8'd0, modes[0], modes[2], modes[1], 2'b00, sequences[7:0]};
       sequences_header_bytes = 2'd2;
     end else begin
-      sequences_header       = {~rle[0], rle[0], ~rle[2], rle[2], ~rle[1], rle[1], 2'b00, sequences[7:0],
-                                5'b10000, sequences[10:8]};
+      sequences_header       = {modes[0], modes[2], modes[1], 2'b00, sequences[7:0], 5'b10000, sequences[10:8]};
       sequences_header_bytes = 2'd3;
     end
   end
@@ -128,7 +134,8 @@ module emit_block #(
   logic [3:0]  table_mask;
 
   // descriptions go literal lengths, offsets, match lengths, and codes are indexed 0 literal
-  // length, 1 match length, 2 offset as in the encoder
+  // length, 1 match length, 2 offset as in the encoder. A repeated code has no description and
+  // only passes through TABLE_START.
   assign table_code = table_index == 2'd0 ? 2'd0 : table_index == 2'd1 ? 2'd2 : 2'd1;
 
   // Every run is contiguous, so only its first and last words are partial. Their byte masks are
@@ -221,7 +228,9 @@ module emit_block #(
         BLOCK_HEADER: if (issue) phase <= literals_none ? SEQUENCES_HEADER : SCAN;
         SCAN:         if (issue && row_final) phase <= compressed ? SEQUENCES_HEADER : FINISH;
         SEQUENCES_HEADER: if (issue) phase <= TABLE_START;
-        TABLE_START:  phase <= TABLE;
+        TABLE_START:
+          if (!repeated[table_code])     phase <= TABLE;
+          else if (table_index == 2'd2) phase <= STREAM;
         TABLE:
           if (issue && table_final)
             phase <= table_index == 2'd2 ? STREAM : TABLE_START;
@@ -271,6 +280,7 @@ module emit_block #(
       row_final <= row + 11'd1 == row_last;
     end
     if (phase == TABLE_START) begin
+      if (repeated[table_code]) table_index <= table_index + 2'd1;
       table_word      <= table_base[table_code];
       table_word_last <= table_base[table_code] + TABLE_ADDRESS_BITS'(table_last >> 2);
       table_rle       <= rle[table_code];

@@ -15,6 +15,9 @@ module lane
   input  logic [20:0] object_length,
   input  logic        object_abort,
 
+  // repeat-table mode, taken with each object start
+  input  logic        repeat_tables,
+
   // object bytes
   input  logic        in_valid,
   output logic        in_ready,
@@ -126,7 +129,7 @@ module lane
 
   ring_control ring (
     .clk, .reset,
-    .object_start(accept), .object_length, .abort, .object_room(ring_object_room),
+    .object_start(accept), .object_length, .abort, .object_room(ring_object_room), .repeat_tables,
     .raw_valid, .raw_ready, .raw_byte, .raw_literal,
     .sequence_valid, .sequence_ready, .sequence_literal_length, .sequence_match_length, .sequence_distance,
     .sequence_offset_value,
@@ -274,7 +277,8 @@ module lane
 
   // table builder
   logic        tables_start, tables_done;
-  logic [2:0]  rle;
+  logic        repeat_enable, records_clear, decide, decide_compressed;
+  logic [2:0]  rle, repeated;
   logic [2:0][7:0] rle_symbol;
   logic [2:0][3:0] table_log;
   logic [2:0][6:0] table_bytes;
@@ -297,7 +301,8 @@ module lane
     .table_address, .table_data,
     .symbol_write, .symbol_address, .symbol_data,
     .state_write_a, .state_address_a, .state_data_a,
-    .state_write_b, .state_address_b, .state_data_b
+    .state_write_b, .state_address_b, .state_data_b,
+    .repeat_enable, .records_clear, .decide, .decide_compressed, .repeated
   );
 
   // encoder
@@ -334,13 +339,15 @@ module lane
 
   backend_sequencer sequencer (
     .clk, .reset,
-    .head_valid, .head_object(head.object_id), .head_last(head.last), .head_size(head.size),
+    .head_valid, .head_object(head.object_id), .head_last(head.last), .head_repeat_mode(head.repeat_mode),
+    .head_first_block(head.first_block), .head_size(head.size),
     .head_literals(head.literals), .head_sequences(head.sequences), .head_history_start(head.history_start),
     .release_sequences, .release_count, .release_block,
     .object_valid(object_head_valid), .object_id, .object_aborted, .object_pop,
     .digest_valid, .digest, .digest_pop, .checksum,
     .recode_start, .recode_history, .recode_done, .recoded_history, .recoded,
-    .tables_start, .tables_done, .rle, .table_bytes,
+    .tables_start, .tables_done, .rle, .repeated, .table_bytes,
+    .repeat_enable, .records_clear, .decide, .decide_compressed,
     .encoder_start, .encoder_done, .stream_bytes, .overflow,
     .emit_start, .emit_kind, .emit_done, .body_size,
     .frames_good, .frames_aborted
@@ -352,7 +359,7 @@ module lane
     .object_length(object_head_length), .checksum,
     .block_last(head.last), .block_size(head.size), .raw_base(head.raw_base), .literals(head.literals),
     .literal_first(head.literal_first), .literal_end(head.literal_end), .body_size,
-    .sequences(head.sequences), .rle, .rle_symbol, .table_bytes, .table_base, .stream_bytes,
+    .sequences(head.sequences), .rle, .repeated, .rle_symbol, .table_bytes, .table_base, .stream_bytes,
     .ring_read, .ring_row, .ring_data,
     .stage_address, .stage_data,
     .table_address, .table_data,

@@ -15,6 +15,7 @@ module ring_control
   input  logic [20:0] object_length,
   input  logic        abort,
   output logic        object_room,
+  input  logic        repeat_tables,
 
   // match finder streams
   input  logic        raw_valid,
@@ -107,6 +108,10 @@ module ring_control
   history_t    history, block_history_start;
   logic        literal_seen;
   logic [13:0] literal_first, literal_end;
+
+  // The repeat mode is sampled with the object start and travels with each descriptor, together
+  // with the first-block flag, because the back end may still be coding the previous object then.
+  logic        object_repeat, first_pending;
 
   // A close arrives no later than the first sequence of the next block, so while the close at
   // the head has all its sequences, the sequence stream holds the next block's and waits. Both
@@ -214,6 +219,8 @@ module ring_control
 
   always_comb begin
     closing.object_id     = fill_object;
+    closing.repeat_mode   = object_repeat;
+    closing.first_block   = first_pending;
     closing.last          = block_last;
     closing.size          = closing_size;
     closing.literals      = block_literals;
@@ -269,6 +276,8 @@ module ring_control
       if (object_start) begin
         open                             <= 1'b1;
         fill_object                      <= object_write[1:0];
+        object_repeat                    <= repeat_tables;
+        first_pending                    <= 1'b1;
         bytes_left                       <= object_length;
         final_byte                       <= object_length == 21'd1;
         object_abort_flags[object_write[1:0]] <= 1'b0;
@@ -326,6 +335,7 @@ module ring_control
         sequence_offset      <= '0;
         block_history_start  <= history;
         literal_seen         <= 1'b0;
+        first_pending        <= 1'b0;
         if (block_last) open <= 1'b0;
       end
 

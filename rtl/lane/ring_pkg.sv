@@ -5,9 +5,12 @@ package ring_pkg;
 
   localparam history_t INITIAL_HISTORY = {15'd8, 15'd4, 15'd1};
 
-  // Closed block as the back end sees it, offsets counted from the block start
+  // Closed block as the back end sees it, offsets counted from the block start. The repeat mode
+  // is the object's, sampled at its start, and first_block marks the block that opens the frame.
   typedef struct packed {
     logic [1:0]  object_id;
+    logic        repeat_mode;
+    logic        first_block;
     logic        last;
     logic [13:0] size;
     logic [13:0] literals;

@@ -1,10 +1,12 @@
 // Table of one code type. It counts its present symbols, normalizes its histogram, places each
 // symbol's region in the encoder's state table, feeds the spread with runs of ranks, and turns
 // the spread's cells into encoder table entries. One store per code keeps each symbol's count,
-// slot and the rank of its next cell.
+// slot and the rank of its next cell. The code with COSTS set also forms the repeat decision's cost
+// products on its multiplier.
 module tab_code #(
   parameter int SYMBOLS     = 53,
-  parameter int SYMBOL_BITS = 6
+  parameter int SYMBOL_BITS = 6,
+  parameter bit COSTS       = 1'b0
 ) (
   input  logic                   clk,
 
@@ -48,6 +50,10 @@ module tab_code #(
   output logic [SYMBOL_BITS-1:0] symbol_b,
   output logic                   scanning,
 
+  // cost products of the repeat decision, on cost reads
+  input  logic [8:0]             cost_operand,
+  output logic [19:0]            cost_product,
+
   // encoder tables
   output logic                   symbol_write,
   output logic [5:0]             symbol_address,
@@ -62,6 +68,7 @@ module tab_code #(
 
   localparam logic [1:0] PASS_COUNT     = 2'd0;
   localparam logic [1:0] PASS_NORMALIZE = 2'd1;
+  localparam logic [1:0] PASS_COST      = 2'd3;
 
   // bit length of a nine-bit value, which is the region bits p of a count n given n - 1
   function automatic logic [3:0] bit_length(input logic [8:0] value);
@@ -139,8 +146,26 @@ module tab_code #(
   logic                   product_present;
   logic                   product_kept;
 
+  // A cost read multiplies its count by the signed operand instead of the factor.
+  if (COSTS) begin : g_costs
+    logic signed [16:0] multiplicand;
+
+    assign multiplicand = hist_pass == PASS_COST ? 17'(signed'(cost_operand)) : signed'({1'b0, factor});
+
+    always_ff @(posedge clk)
+      product <= 27'(signed'({1'b0, hist_count}) * multiplicand);
+  end else begin : g_counts
+    logic unused;
+
+    assign unused = ^cost_operand;
+
+    always_ff @(posedge clk)
+      product <= hist_count * factor;
+  end
+
+  assign cost_product = product[19:0];
+
   always_ff @(posedge clk) begin
-    product         <= hist_count * factor;
     product_valid   <= hist_valid;
     product_pass    <= hist_pass;
     product_symbol  <= SYMBOL_BITS'(hist_symbol);

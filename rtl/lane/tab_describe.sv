@@ -2,13 +2,16 @@
 // each starting on a 32-bit word of the description area. A code in RLE mode gets its symbol
 // byte. For an FSE code every count is formed again from the histogram through the code's own
 // multiplier, which is idle by then, so no count store needs a second read port. The shortfall
-// is added back on the largest symbol. The description is written sixteen bits at a time.
+// is added back on the largest symbol. The description is written sixteen bits at a time. While
+// costing, the pass issues an item every other cycle and reads each symbol's count a second time
+// for the repeat decision's cost product, and the counts and field lengths go out as they pass.
 module tab_describe #(
   parameter int DELAY = 4
 ) (
   input  logic             clk,
   input  logic             reset,
   input  logic             start,
+  input  logic             costing,
   output logic             busy,
 
   // codes, index 0 literal length, 1 match length, 2 offset
@@ -28,7 +31,21 @@ module tab_describe #(
   output logic [6:0]       write_half,
   output logic [15:0]      write_data,
   output logic [2:0][6:0]  table_bytes,
-  output logic [2:0][5:0]  table_base
+  output logic [2:0][5:0]  table_base,
+
+  // cost reads, and the counts and field lengths for the repeat decision
+  output logic             cost_read,
+  output logic [1:0]       cost_code,
+  output logic             count_valid,
+  output logic             count_header,
+  output logic [1:0]       count_code,
+  output logic [5:0]       count_symbol,
+  output logic [8:0]       count,
+  output logic             bits_valid,
+  output logic             bits_header,
+  output logic             bits_end,
+  output logic [1:0]       bits_code,
+  output logic [3:0]       bits
 );
 
   typedef enum logic [1:0] {
@@ -48,6 +65,8 @@ module tab_describe #(
   } issue_t;
 
   issue_t     issue;
+  logic       slot;
+  logic       advance;
   logic [1:0] order;
   logic [1:0] code;
   logic [5:0] symbol;
@@ -56,10 +75,10 @@ module tab_describe #(
   logic       item_last;
 
   assign code    = order == 2'd0 ? 2'd0 : order == 2'd1 ? 2'd2 : 2'd1;
-  assign address = symbol;
+  assign advance = !costing || !slot;
 
   always_comb begin
-    item_valid = issue != ISSUE_IDLE;
+    item_valid = issue != ISSUE_IDLE && advance;
     item_last  = issue == ISSUE_END && order == 2'd2;
     case (issue)
       ISSUE_HEAD:    item = rle[code] ? ITEM_RLE : ITEM_HEADER;
@@ -69,15 +88,22 @@ module tab_describe #(
   end
 
   always_ff @(posedge clk) begin
+    if (reset || start)
+      slot <= 1'b0;
+    else
+      slot <= costing && !slot;
+  end
+
+  always_ff @(posedge clk) begin
     if (reset) begin
       issue <= ISSUE_IDLE;
-    end else begin
+    end else if (issue == ISSUE_IDLE) begin
+      if (start) begin
+        issue <= ISSUE_HEAD;
+        order <= 2'd0;
+      end
+    end else if (advance) begin
       case (issue)
-        ISSUE_IDLE:
-          if (start) begin
-            issue <= ISSUE_HEAD;
-            order <= 2'd0;
-          end
         ISSUE_HEAD: begin
           issue  <= rle[code] ? ISSUE_END : ISSUE_SYMBOLS;
           symbol <= 6'd0;
@@ -96,32 +122,47 @@ module tab_describe #(
   end
 
   // items wait for their counts
+  // A symbol's cost read comes five cycles after its count read, when the decision has formed the
+  // operand from that count, so the delay line is at least five cycles long.
   localparam int TAG_BITS = 12;
+  localparam int DEPTH    = DELAY > 5 ? DELAY : 5;
 
   logic [TAG_BITS-1:0]       tag;
-  logic [DELAY*TAG_BITS-1:0] tag_delay;
+  logic [DEPTH*TAG_BITS-1:0] tag_delay;
   logic                      arrived_valid;
   item_t                     arrived_item;
   logic                      arrived_last;
   logic [1:0]                arrived_code;
   logic [5:0]                arrived_symbol;
+  logic                      earlier_valid;
+  item_t                     earlier_item;
+  logic [1:0]                earlier_code;
+  logic [5:0]                earlier_symbol;
+  logic                      earlier_last;
 
   assign tag = {item_valid, item, item_last, code, symbol};
   assign {arrived_valid, arrived_item, arrived_last, arrived_code, arrived_symbol} =
          tag_delay[DELAY*TAG_BITS-1 -: TAG_BITS];
+  assign {earlier_valid, earlier_item, earlier_last, earlier_code, earlier_symbol} =
+         tag_delay[5*TAG_BITS-1 -: TAG_BITS];
 
   always_ff @(posedge clk) begin
     if (reset)
       tag_delay <= '0;
     else
-      tag_delay <= {tag_delay[(DELAY-1)*TAG_BITS-1:0], tag};
+      tag_delay <= {tag_delay[(DEPTH-1)*TAG_BITS-1:0], tag};
   end
+
+  assign cost_read = costing && slot && earlier_valid && earlier_item == ITEM_SYMBOL;
+  assign cost_code = earlier_code;
+  assign address   = cost_read ? earlier_symbol : symbol;
 
   // stage 0: count of the item's code, the shortfall back on the largest symbol
   logic       valid_0;
   item_t      item_0;
   logic       last_0;
   logic [1:0] code_0;
+  logic [5:0] symbol_0;
   logic [9:0] count_0;
 
   always_ff @(posedge clk) begin
@@ -129,12 +170,23 @@ module tab_describe #(
       valid_0 <= 1'b0;
     else
       valid_0 <= arrived_valid;
-    item_0  <= arrived_item;
-    last_0  <= arrived_last;
-    code_0  <= arrived_code;
-    count_0 <= 10'(normalized[arrived_code]) +
-               (arrived_symbol == largest[arrived_code] ? shortfall[arrived_code] : 10'd0);
+    item_0   <= arrived_item;
+    last_0   <= arrived_last;
+    code_0   <= arrived_code;
+    symbol_0 <= arrived_symbol;
+    count_0  <= 10'(normalized[arrived_code]) +
+                (arrived_symbol == largest[arrived_code] ? shortfall[arrived_code] : 10'd0);
   end
+
+  // The counts of FSE codes stay below 512.
+  logic unused;
+
+  assign unused       = ^{earlier_last, count_0[9]};
+  assign count_valid  = valid_0 && item_0 == ITEM_SYMBOL;
+  assign count_header = valid_0 && item_0 == ITEM_HEADER;
+  assign count_code   = code_0;
+  assign count_symbol = symbol_0;
+  assign count        = count_0[8:0];
 
   // stage 1: zero runs and the remaining total
   // A zero count is written, and the zeros right after it are covered by two-bit repeat flags,
@@ -318,6 +370,14 @@ module tab_describe #(
       end
     end
   end
+
+  // field lengths, and at a code's end the padding to a whole byte, which the bit writer knows by
+  // then because a costing pass leaves a cycle between items
+  assign bits_valid  = valid_2;
+  assign bits_header = item_2 == ITEM_HEADER;
+  assign bits_end    = item_2 == ITEM_END;
+  assign bits_code   = code_2;
+  assign bits        = item_2 == ITEM_END ? {1'b0, 3'(3'd0 - fill[2:0])} : length_2;
 
   always_ff @(posedge clk) begin
     if (reset)

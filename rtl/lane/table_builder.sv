@@ -2,7 +2,9 @@
 // symbols and once to normalize, spreads every FSE code into the scratch RAM, two ranks per
 // cycle in rank order, and reads the spread back in cell order to write the encoder's symbol and
 // state tables. Meanwhile a third pass over the histograms writes the table descriptions into the
-// scratch RAM's upper half. The three codes run side by side in every step.
+// scratch RAM's upper half. The three codes run side by side in every step. In repeat-table mode a
+// description pass without writes costs the held tables during the spread, and a code that repeats
+// leaves the encoder's tables as they are.
 module table_builder #(
   parameter int HISTOGRAM_LATENCY = 1
 ) (
@@ -40,12 +42,20 @@ module table_builder #(
   output logic [2:0][12:0] state_data_a,
   output logic [2:0]       state_write_b,
   output logic [2:0][9:0]  state_address_b,
-  output logic [2:0][12:0] state_data_b
+  output logic [2:0][12:0] state_data_b,
+
+  // repeat-table mode
+  input  logic             repeat_enable,
+  input  logic             records_clear,
+  input  logic             decide,
+  input  logic             decide_compressed,
+  output logic [2:0]       repeated
 );
 
   localparam logic [1:0] PASS_COUNT     = 2'd0;
   localparam logic [1:0] PASS_NORMALIZE = 2'd1;
   localparam logic [1:0] PASS_DESCRIBE  = 2'd2;
+  localparam logic [1:0] PASS_COST      = 2'd3;
   localparam logic [5:0] LAST_SYMBOL    = 6'd52;
   localparam int         PLACE_STEPS    = 10;
 
@@ -88,20 +98,26 @@ module table_builder #(
     endcase
   endfunction
 
+  // A repeated code reports its held table log, which the encoder takes for the final state.
   logic [10:0]     block_sequences;
+  logic            repeat_mode;
+  logic [2:0][3:0] code_log;
+  logic [2:0][3:0] held_log;
   logic [2:0][9:0] table_size;
 
   always_ff @(posedge clk) begin
     if (accept) begin
       block_sequences <= sequence_count;
-      table_log[0]    <= log_of(sequence_count, 4'd9);
-      table_log[1]    <= log_of(sequence_count, 4'd9);
-      table_log[2]    <= log_of(sequence_count, 4'd8);
+      repeat_mode     <= repeat_enable;
+      code_log[0]     <= log_of(sequence_count, 4'd9);
+      code_log[1]     <= log_of(sequence_count, 4'd9);
+      code_log[2]     <= log_of(sequence_count, 4'd8);
     end
   end
 
   for (genvar i = 0; i < 3; i++) begin : g_size
-    assign table_size[i] = 10'd1 << table_log[i];
+    assign table_size[i] = 10'd1 << code_log[i];
+    assign table_log[i]  = repeated[i] ? held_log[i] : code_log[i];
   end
 
   // histogram reads
@@ -119,7 +135,7 @@ module table_builder #(
   assign ml_address  = read_symbol;
   assign of_address  = read_symbol[4:0];
 
-  localparam int TAG_BITS = 10;
+  localparam int TAG_BITS = 12;
 
   logic [TAG_BITS-1:0]                   read_tag;
   logic [HISTOGRAM_LATENCY*TAG_BITS-1:0] tag_delay;
@@ -128,9 +144,24 @@ module table_builder #(
   logic                                  hist_last;
   logic [5:0]                            hist_symbol;
   logic [2:0][10:0]                      hist_count;
+  logic                                  cost_read;
+  logic [1:0]                            cost_code;
+  logic                                  arriving_valid;
+  logic [1:0]                            arriving_pass;
+  logic                                  arriving_last;
+  logic [1:0]                            arriving_code;
+  logic [5:0]                            arriving_symbol;
+  logic                                  arriving_cost;
 
-  assign read_tag = {pass_valid, phase == COUNT ? PASS_COUNT : pass_valid ? PASS_NORMALIZE : PASS_DESCRIBE,
-                     pass_symbol == pass_end, read_symbol};
+  // A cost read carries the code whose count it brings, and that count goes to the match length
+  // multiplier, the one that forms the cost products.
+  assign read_tag = {pass_valid || cost_read,
+                     phase == COUNT ? PASS_COUNT : pass_valid ? PASS_NORMALIZE :
+                     cost_read ? PASS_COST : PASS_DESCRIBE,
+                     pass_symbol == pass_end, cost_code, read_symbol};
+  assign {arriving_valid, arriving_pass, arriving_last, arriving_code, arriving_symbol} =
+         tag_delay[HISTOGRAM_LATENCY*TAG_BITS-1 -: TAG_BITS];
+  assign arriving_cost = arriving_valid && arriving_pass == PASS_COST;
 
   if (HISTOGRAM_LATENCY == 1) begin : g_tag_1
     always_ff @(posedge clk) tag_delay <= read_tag;
@@ -143,9 +174,14 @@ module table_builder #(
     if (reset)
       hist_valid <= 1'b0;
     else
-      hist_valid <= tag_delay[HISTOGRAM_LATENCY*TAG_BITS-1];
-    {hist_pass, hist_last, hist_symbol} <= tag_delay[HISTOGRAM_LATENCY*TAG_BITS-2 -: TAG_BITS-1];
-    hist_count <= {of_count, ml_count, ll_count};
+      hist_valid <= arriving_valid;
+    hist_pass   <= arriving_pass;
+    hist_last   <= arriving_last;
+    hist_symbol <= arriving_symbol;
+    hist_count  <= {of_count,
+                    arriving_cost && arriving_code == 2'd0 ? ll_count :
+                    arriving_cost && arriving_code == 2'd2 ? of_count : ml_count,
+                    ll_count};
   end
 
   // the last normalized count two stages later
@@ -175,24 +211,32 @@ module table_builder #(
   logic [8:0] final_pair;
   logic       spreading;
   logic       advance;
+  logic [2:0] build;
+  logic [2:0] candidate;
+  logic       costing;
 
   // Modes are final once the presence pass is over, and registered for the spread's control.
-  assign log_a  = fse[0] || fse[1] ? table_log[0] : table_log[2];
+  assign log_a  = fse[0] || fse[1] ? code_log[0] : code_log[2];
   assign mask_a = ~(9'h1ff << log_a);
+
+  // The spread covers every FSE code, and the state tables only the codes that build a new table,
+  // which are known once the decision is over.
+  assign build = fse & ~repeated;
 
   always_ff @(posedge clk) begin
     fse         <= ~rle;
-    cells_total <= fse[0] || fse[1] ? table_size[0] : fse[2] ? table_size[2] : 10'd0;
+    cells_total <= build[0] || build[1] ? table_size[0] : build[2] ? table_size[2] : 10'd0;
     final_pair  <= mask_a >> 1;
   end
 
   // Descriptions are written on port B of the scratch, so they start once the offset code no
-  // longer reads its cells there.
-  assign describe_from = offset_apart ? table_size[2] : 10'd0;
+  // longer reads its cells there. Before a decision they run once, costing and without writes.
+  assign describe_from = offset_apart && build[2] ? table_size[2] : 10'd0;
 
   always_ff @(posedge clk)
     describe_start <= phase == STATES && cell_count == describe_from ||
-                      phase == PLACE && step_count == 5'(PLACE_STEPS - 1) && cells_total == 10'd0;
+                      phase == PLACE && step_count == 5'(PLACE_STEPS - 1) && cells_total == 10'd0 ||
+                      phase == FIX && candidate != 3'b000;
 
   // The normalization pass starts while the division ends, so that the first product already
   // sees the finished factor.
@@ -247,7 +291,7 @@ module table_builder #(
           end
         end
         SPREAD:
-          if (!spreading && scanning == 3'b000) begin
+          if (!spreading && scanning == 3'b000 && !costing) begin
             phase      <= STATES;
             cell_count <= 10'd0;
           end
@@ -271,6 +315,44 @@ module table_builder #(
         if (pair == final_pair) spreading <= 1'b0;
       end
     end
+  end
+
+  // repeat decision, beside the spread
+  logic [2:0] repeatable;
+  logic [2:0] repeat_ok;
+  logic [2:0] record;
+  logic       decided;
+  logic       cost_valid;
+
+  assign candidate = repeat_mode ? repeatable & fse : 3'b000;
+  assign decided   = costing && !describing && !describe_start;
+  assign record    = phase == STATES || phase == FINISH ? build : 3'b000;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      costing <= 1'b0;
+    else if (phase == FIX && candidate != 3'b000)
+      costing <= 1'b1;
+    else if (decided)
+      costing <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || accept)
+      repeated <= 3'b000;
+    else if (decided)
+      repeated <= candidate & repeat_ok;
+  end
+
+  always_ff @(posedge clk)
+    cost_valid <= hist_valid && hist_pass == PASS_COST;
+
+  // held records: a new table becomes repeatable once its block is sent compressed
+  always_ff @(posedge clk) begin
+    if (reset || records_clear)
+      repeatable <= 3'b000;
+    else if (decide)
+      repeatable <= decide_compressed ? build | repeatable & ~rle : repeatable & ~build;
   end
 
   // spread: a pair of ranks per cycle once every code that still has ranks left is ready
@@ -317,14 +399,14 @@ module table_builder #(
   logic       cell_issue;
 
   always_ff @(posedge clk)
-    offset_apart <= fse[2] && (fse[0] || fse[1]) && table_log[2] != table_log[0];
+    offset_apart <= fse[2] && (fse[0] || fse[1]) && code_log[2] != code_log[0];
 
-  assign mask_b       = ~(9'h1ff << table_log[2]);
+  assign mask_b       = ~(9'h1ff << code_log[2]);
   assign cell_issue   = phase == STATES && (cell_count & ~{1'b0, mask_a}) == 10'd0;
 
   always_ff @(posedge clk) begin
     inverse_a <= step_inverse(log_a);
-    inverse_b <= step_inverse(table_log[2]);
+    inverse_b <= step_inverse(code_log[2]);
     if (phase != STATES) begin
       rank_a <= 9'd0;
       rank_b <= 9'd0;
@@ -366,7 +448,7 @@ module table_builder #(
     .address_a,
     .data_a    (spread_data_a),
     .q_a,
-    .write_b   (spread_write || description_write),
+    .write_b   (spread_write || description_write && !costing),
     .address_b,
     .data_b    (spread_write ? spread_data_b : {2'b00, description_data}),
     .q_b
@@ -394,12 +476,12 @@ module table_builder #(
       cell_issued  <= 3'b000;
     end else begin
       issued_valid <= cell_issue;
-      cell_issued  <= issued_valid ? {fse[2] && (!offset_apart || !issued_cell[8]), fse[1:0]} : 3'b000;
+      cell_issued  <= issued_valid ? {build[2] && (!offset_apart || !issued_cell[8]), build[1:0]} : 3'b000;
     end
     issued_cell   <= cell_count[8:0];
     read_cell     <= issued_cell;
-    state_a       <= read_cell << (4'd9 - table_log[0]);
-    state_b       <= read_cell << (4'd9 - table_log[2]);
+    state_a       <= read_cell << (4'd9 - code_log[0]);
+    state_b       <= read_cell << (4'd9 - code_log[2]);
     cell_found[0] <= q_a[5:0];
     cell_found[1] <= q_a[11:6];
     cell_found[2] <= {1'b0, offset_apart ? q_b[16:12] : q_a[16:12]};
@@ -435,6 +517,10 @@ module table_builder #(
                      phase == FIX || phase == PLACE && step_count[4:3] == 2'b00;
   end
 
+  // cost products, on the match length code's multiplier only
+  logic [8:0]       cost_operand;
+  logic [2:0][19:0] cost_products;
+
   // The offset code has 32 symbols, so its symbol fields are a bit narrower.
   for (genvar i = 0; i < 3; i++) begin : g_code
     localparam int SYMBOLS     = i == 0 ? 36 : i == 1 ? 53 : 32;
@@ -446,10 +532,10 @@ module table_builder #(
     logic [SYMBOL_BITS-1:0] pair_a;
     logic [SYMBOL_BITS-1:0] pair_b;
 
-    tab_code #(.SYMBOLS(SYMBOLS), .SYMBOL_BITS(SYMBOL_BITS)) code (
+    tab_code #(.SYMBOLS(SYMBOLS), .SYMBOL_BITS(SYMBOL_BITS), .COSTS(i == 1)) code (
       .clk,
       .clear,
-      .table_log       (table_log[i]),
+      .table_log       (code_log[i]),
       .table_size      (table_size[i]),
       .sequence_count  (block_sequences),
       .hist_valid,
@@ -478,6 +564,8 @@ module table_builder #(
       .symbol_a        (pair_a),
       .symbol_b        (pair_b),
       .scanning        (scanning[i]),
+      .cost_operand,
+      .cost_product    (cost_products[i]),
       .symbol_write    (symbol_write[i]),
       .symbol_address  (symbol_address[i]),
       .symbol_data     (symbol_data[i]),
@@ -515,15 +603,27 @@ module table_builder #(
   assign pass_end = phase == COUNT ? LAST_SYMBOL : normalize_end;
 
   // descriptions
+  logic       count_valid;
+  logic       count_header;
+  logic [1:0] count_code;
+  logic [5:0] count_symbol;
+  logic [8:0] count;
+  logic       bits_valid;
+  logic       bits_header;
+  logic       bits_end;
+  logic [1:0] bits_code;
+  logic [3:0] bits;
+
   tab_describe #(.DELAY(HISTOGRAM_LATENCY + 3)) describe (
     .clk,
     .reset,
     .start (describe_start),
+    .costing,
     .busy  (describing),
     .rle,
     .first_symbol,
     .last_symbol,
-    .table_log,
+    .table_log  (code_log),
     .largest,
     .shortfall,
     .address (describe_address),
@@ -532,7 +632,48 @@ module table_builder #(
     .write_half (description_half),
     .write_data (description_data),
     .table_bytes,
-    .table_base
+    .table_base,
+    .cost_read,
+    .cost_code,
+    .count_valid,
+    .count_header,
+    .count_code,
+    .count_symbol,
+    .count,
+    .bits_valid,
+    .bits_header,
+    .bits_end,
+    .bits_code,
+    .bits
   );
+
+  // repeat decision and held tables
+  tab_repeat decision (
+    .clk,
+    .reset,
+    .start        (describe_start),
+    .table_log    (code_log),
+    .last_symbol,
+    .count_valid,
+    .count_header,
+    .count_code,
+    .count_symbol,
+    .count,
+    .bits_valid,
+    .bits_header,
+    .bits_end,
+    .bits_code,
+    .bits,
+    .cost_operand,
+    .cost_valid,
+    .cost_product (cost_products[1]),
+    .record,
+    .repeat_ok,
+    .held_log
+  );
+
+  logic unused_products;
+
+  assign unused_products = ^{cost_products[0], cost_products[2]};
 
 endmodule

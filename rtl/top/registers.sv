@@ -38,6 +38,7 @@ module registers #(
   input  logic [2:0][31:0] lane_out_bytes,
   input  logic [31:0]      protocol_errors,
   output logic [2:0]       core_lane_enable,
+  output logic             core_repeat_tables,
 
   input  logic             clk_rx,
   input  logic             reset_rx,
@@ -62,6 +63,7 @@ module registers #(
   localparam logic [6:0] ADDRESS_IRQ_ENABLE  = 7'h06;
   localparam logic [6:0] ADDRESS_IRQ_STATUS  = 7'h07;
   localparam logic [6:0] ADDRESS_SNAPSHOT    = 7'h08;
+  localparam logic [6:0] ADDRESS_COMPRESSION = 7'h09;
 
   localparam int CORE = 0;
   localparam int RX   = 1;
@@ -196,22 +198,28 @@ module registers #(
   logic [2:0] soft_reset_bits = '0;
   logic       irq_link_level = 1'b0;
   logic [1:0] fault_clear_bits = '0;
+  logic       repeat_tables = 1'b1;
   /* verilator lint_on PROCASSINIT */
 
   assign soft_reset  = soft_reset_bits;
   assign irq_link    = irq_link_level;
   assign fault_clear = fault_clear_bits;
 
-  // Lane enables into the core domain, one independent bit per lane
+  // Lane enables and the repeat-table mode into the core domain, each bit an independent level.
+  // The mode crosses inverted, so that the synchronizer's reset value of 0 stands for the
+  // register's reset value of 1.
+  logic core_repeat_off;
 
   cdc_sync #(
-    .WIDTH(3)
+    .WIDTH(4)
   ) lane_enable_crossing (
     .clk(clk_core),
     .reset(reset_core),
-    .d(lane_enable),
-    .q(core_lane_enable)
+    .d({!repeat_tables, lane_enable}),
+    .q({core_repeat_off, core_lane_enable})
   );
+
+  assign core_repeat_tables = !core_repeat_off;
 
   // Register writes
   logic write_enable;
@@ -222,6 +230,7 @@ module registers #(
   logic write_irq_enable;
   logic write_irq_status;
   logic write_snapshot;
+  logic write_compression;
 
   assign write_enable      = register_write && !GOLDEN;
   assign write_scratch     = register_write && register_address == ADDRESS_SCRATCH;
@@ -231,6 +240,7 @@ module registers #(
   assign write_irq_enable  = write_enable && register_address == ADDRESS_IRQ_ENABLE;
   assign write_irq_status  = write_enable && register_address == ADDRESS_IRQ_STATUS;
   assign write_snapshot    = write_enable && register_address == ADDRESS_SNAPSHOT;
+  assign write_compression = write_enable && register_address == ADDRESS_COMPRESSION;
 
   // Link up edges, ignored in the first cycle after a reset or clear
   logic link_up_before;
@@ -270,6 +280,7 @@ module registers #(
       scratch           <= '0;
       soft_reset_bits   <= '0;
       lane_enable       <= 3'b111;
+      repeat_tables     <= 1'b1;
       irq_enable        <= 3'b001;
       irq_status        <= '0;
       irq_link_level    <= 1'b0;
@@ -286,6 +297,7 @@ module registers #(
       scratch           <= '0;
       soft_reset_bits   <= '0;
       lane_enable       <= 3'b111;
+      repeat_tables     <= 1'b1;
       irq_enable        <= 3'b001;
       irq_status        <= '0;
       irq_link_level    <= 1'b0;
@@ -304,6 +316,7 @@ module registers #(
 
       if (write_scratch) scratch <= register_write_data;
       if (write_lane_enable) lane_enable <= register_write_data[2:0];
+      if (write_compression) repeat_tables <= register_write_data[0];
       if (write_irq_enable) irq_enable <= register_write_data[2:0];
       if (write_soft_reset) begin
         soft_reset_bits <= register_write_data[2:0];
@@ -393,6 +406,7 @@ module registers #(
       ADDRESS_IRQ_ENABLE:  read_value = {29'd0, irq_enable};
       ADDRESS_IRQ_STATUS:  read_value = {29'd0, irq_status, fault != '0};
       ADDRESS_SNAPSHOT:    read_value = {20'd0, snapshot_stale, 6'd0, snapshot_done, snapshot_busy};
+      ADDRESS_COMPRESSION: read_value = {31'd0, repeat_tables};
       default:             read_value = counter_value;
     endcase
     if (GOLDEN && register_address != ADDRESS_ID && register_address != ADDRESS_SCRATCH) read_value = '0;

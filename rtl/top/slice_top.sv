@@ -67,6 +67,7 @@ module slice_top (
   logic        irq_fault_enable;
   logic        irq_link;
   logic [2:0]  lane_enable;
+  logic        repeat_tables;
 
   clock_reset clocks (
     .osc_clk(osc_clk),
@@ -311,6 +312,7 @@ module slice_top (
       .object_ready(object_ready),
       .object_length(object_length),
       .object_abort(object_abort),
+      .repeat_tables(repeat_tables),
       .in_valid(in_valid),
       .in_ready(in_ready),
       .in_byte(in_byte),
@@ -385,6 +387,7 @@ module slice_top (
     .lane_out_bytes(lane_output_bytes),
     .protocol_errors(protocol_errors),
     .core_lane_enable(lane_enable),
+    .core_repeat_tables(repeat_tables),
     .clk_rx(clk_rx),
     .reset_rx(reset_rx),
     .rx_trained(rx_trained),

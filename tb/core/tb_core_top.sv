@@ -70,7 +70,7 @@ module tb_core_top (
     lane unit (
       .clk, .reset,
       .object_valid(object_valid[l]), .object_ready(object_ready[l]), .object_length(object_length[l]),
-      .object_abort(object_abort[l]),
+      .object_abort(object_abort[l]), .repeat_tables(1'b1),
       .in_valid(in_valid[l]), .in_ready(in_ready[l]), .in_byte(in_byte[l]),
       .out_valid(out_valid[l]), .out_ready(out_ready[l]), .out_data(out_data[l]), .out_bytes(out_bytes[l]),
       .out_last(out_last[l]), .out_abort(out_abort[l]),

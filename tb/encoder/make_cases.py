@@ -142,7 +142,7 @@ def traced_cases(limit_blocks):
     cases = []
     for object_name, make in OBJECTS:
         data = make()
-        _, blocks = zmodel.compress_with_trace(data)
+        _, blocks = zmodel.compress_with_trace(data, repeat_tables=False)
         for record in blocks[:limit_blocks]:
             if not record["sequences"]:
                 continue

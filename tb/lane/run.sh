@@ -6,7 +6,7 @@ set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 set_name="${1:-ci}"
-out="$root/build/lane/tb"
+out="${LANE_TB_OUT:-$root/build/lane/tb}"
 mkdir -p "$out/$set_name"
 export PYTHONPYCACHEPREFIX="$out/pycache"
 

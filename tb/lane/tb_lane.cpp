@@ -24,6 +24,9 @@ struct Object {
   long abort_after = -1;
   int input_percent = 100;
   int output_percent = 100;
+  bool repeat_tables = true;
+  bool behind = false;  // the last block of the object before must still be ahead of the back end here
+  unsigned blocks = 0;  // blocks of the model's frame
   uint64_t offered = 0;
   uint64_t last_taken = 0;
   uint64_t held = 0;  // cycles with a word waiting and not taken while this object went in
@@ -61,12 +64,16 @@ bool load(const char* path, std::vector<Object>& objects) {
     } else if (kind == "object") {
       Object object;
       std::string data_path, expected_path, abort;
-      fields >> object.name >> data_path >> expected_path >> abort >> object.input_percent >> object.output_percent;
-      if (!fields || run.empty()) {
+      int repeat_tables = -1, behind = -1;
+      fields >> object.name >> data_path >> expected_path >> abort >> object.input_percent >> object.output_percent >>
+          repeat_tables >> behind >> object.blocks;
+      if (!fields || run.empty() || repeat_tables < 0 || repeat_tables > 1 || behind < 0 || behind > 1) {
         std::fprintf(stderr, "tb_lane: bad line: %s\n", line.c_str());
         return false;
       }
       object.run = run;
+      object.repeat_tables = repeat_tables;
+      object.behind = behind;
       object.abort_after = abort == "-" ? -1 : std::strtol(abort.c_str(), nullptr, 10);
       if (!read_file(data_path, object.data) || !read_file(expected_path, object.expected)) {
         std::fprintf(stderr, "tb_lane: cannot read %s or %s\n", data_path.c_str(), expected_path.c_str());
@@ -117,6 +124,7 @@ int main(int argc, char** argv) {
   top.reset = 1;
   top.object_valid = 0;
   top.object_abort = 0;
+  top.repeat_tables = objects.front().repeat_tables;
   top.in_valid = 0;
   top.out_ready = 0;
   top.eval();
@@ -139,6 +147,9 @@ int main(int argc, char** argv) {
   uint64_t steps[4] = {0, 0, 0, 0};
   uint64_t forwards = 0;
   const uint64_t limit = 200000;
+  size_t frames_begun = 0;     // frame headers the back end has begun
+  unsigned frame_blocks = 0;   // blocks of its latest frame it has begun
+  unsigned switches = 0;
 
   while (frame < objects.size()) {
     // inputs for this cycle
@@ -148,6 +159,7 @@ int main(int argc, char** argv) {
       Object& object = objects[feeding];
       if (!started) {
         if (!top.object_valid) object.offered = cycle;
+        top.repeat_tables = object.repeat_tables;
         top.object_valid = 1;
         top.object_length = static_cast<uint32_t>(object.data.size());
         top.in_valid = 0;
@@ -180,6 +192,11 @@ int main(int argc, char** argv) {
     // sequencer states RECODE, TABLES, ENCODE and EMIT are 3, 4, 5 and 7
     if (top.probe_state >= 3 && top.probe_state <= 5) steps[top.probe_state - 3]++;
     if (top.probe_state == 7) steps[3]++;
+    if (top.probe_frame_begin) {
+      frames_begun++;
+      frame_blocks = 0;
+    }
+    if (top.probe_block_begin) frame_blocks++;
     if (top.probe_block_end) {
       blocks.push_back({objects[frame].run, top.probe_block_size, top.probe_block_sequences,
                         static_cast<bool>(top.probe_recoded), static_cast<bool>(top.probe_compressed),
@@ -200,6 +217,22 @@ int main(int argc, char** argv) {
       fed = 0;
       progress = true;
       if (objects[feeding].abort_after == 0) abort_now = true;
+      Object& object = objects[feeding];
+      if (object.behind && feeding > 0) {
+        const Object& before = objects[feeding - 1];
+        unsigned ahead = frames_begun < feeding ? before.blocks
+                         : frames_begun == feeding && frame_blocks < before.blocks ? before.blocks - frame_blocks : 0;
+        if (ahead == 0) {
+          std::printf("FAIL: %s/%s started after the back end had begun the last block of the object before\n",
+                      object.run.c_str(), object.name.c_str());
+          failures++;
+        } else {
+          std::printf("start %s/%s in mode %s with %u of %u blocks of %s in mode %s ahead of the back end\n",
+                      object.run.c_str(), object.name.c_str(), object.repeat_tables ? "on" : "off", ahead,
+                      before.blocks, before.name.c_str(), before.repeat_tables ? "on" : "off");
+          if (before.repeat_tables != object.repeat_tables) switches++;
+        }
+      }
     }
     if (taken) {
       Object& object = objects[feeding];
@@ -208,6 +241,9 @@ int main(int argc, char** argv) {
       top.in_valid = 0;
       progress = true;
       object.last_taken = cycle;
+      // The mode bit moves on to the next object's setting once this object has begun, so a lane that
+      // takes the bit anywhere but at the start codes some of this frame in the wrong mode.
+      if (fed == 1 && feeding + 1 < objects.size()) top.repeat_tables = objects[feeding + 1].repeat_tables;
       if (object.abort_after >= 0 && fed == static_cast<size_t>(object.abort_after)) {
         abort_now = true;
       } else if (fed == object.data.size()) {
@@ -346,6 +382,21 @@ int main(int argc, char** argv) {
               top.stall_input_cycles, top.gate_wait_cycles, top.port_conflicts);
   std::printf("histogram counts on the entry's slot written the cycle before: %llu\n",
               static_cast<unsigned long long>(forwards));
+
+  // every object marked behind must have met its condition, and the set must change the mode there
+  unsigned behind = 0, wanted_switches = 0;
+  for (size_t i = 0; i < objects.size(); i++) {
+    if (!objects[i].behind) continue;
+    behind++;
+    if (i > 0 && objects[i - 1].repeat_tables != objects[i].repeat_tables) wanted_switches++;
+  }
+  if (switches != wanted_switches) {
+    std::printf("FAIL: %u of %u mode changes came while blocks of the object before were ahead of the back end\n",
+                switches, wanted_switches);
+    failures++;
+  } else if (behind) {
+    std::printf("mode changed at %u of %u starts behind blocks still ahead of the back end\n", switches, behind);
+  }
   if (failures) {
     std::printf("FAIL: %d mismatches in %zu frames, %llu cycles\n", failures, objects.size(),
                 static_cast<unsigned long long>(cycle));

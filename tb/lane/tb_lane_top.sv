@@ -7,6 +7,7 @@ module tb_lane_top (
   output logic        object_ready,
   input  logic [20:0] object_length,
   input  logic        object_abort,
+  input  logic        repeat_tables,
   input  logic        in_valid,
   output logic        in_ready,
   input  logic [7:0]  in_byte,
@@ -35,6 +36,7 @@ module tb_lane_top (
   output logic [13:0] probe_block_size,
   output logic [10:0] probe_block_sequences,
   output logic [3:0]  probe_state,
+  output logic        probe_frame_begin,
   output logic        probe_forward
 );
 
@@ -47,6 +49,7 @@ module tb_lane_top (
   assign probe_block_size      = dut.head.size;
   assign probe_block_sequences = dut.head.sequences;
   assign probe_state           = dut.sequencer.state;
+  assign probe_frame_begin     = dut.sequencer.entered && dut.sequencer.state == dut.sequencer.HEADER;
   assign probe_forward         = dut.histograms.write && dut.histograms.forward &&
                                  dut.histograms.forward_slot == dut.histograms.write_slot;
 

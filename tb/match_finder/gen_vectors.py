@@ -142,7 +142,7 @@ def objects(rng, full):
 
 
 def expected(data):
-    _, blocks = zmodel.compress_with_trace(data, allow_any_size=True)
+    _, blocks = zmodel.compress_with_trace(data, allow_any_size=True, repeat_tables=False)
     sequences, closes = [], []
     for block in blocks:
         for entry in block["sequences"]:

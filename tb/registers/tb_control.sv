@@ -56,6 +56,7 @@ module tb_control;
   logic [31:0] register_read_data;
   logic        frame_active;
   logic [2:0]  core_lane_enable;
+  logic        core_repeat_tables;
   logic        rx_stop;
   logic        rx_divider_reset;
   logic [7:0]  supervisor_epoch;
@@ -175,6 +176,7 @@ module tb_control;
     .lane_out_bytes(lane_out_bytes),
     .protocol_errors(protocol_errors),
     .core_lane_enable(core_lane_enable),
+    .core_repeat_tables(core_repeat_tables),
     .clk_rx(clk_rx),
     .reset_rx(reset_rx),
     .rx_trained(rx_trained),
@@ -331,7 +333,7 @@ module tb_control;
   endtask
 
   // Read-only registers, counters and a sample of unmapped addresses
-  logic [6:0] read_only [] = '{7'h00, 7'h04, 7'h09, 7'h0f, 7'h10, 7'h15, 7'h1a, 7'h1b, 7'h1c, 7'h1f, 7'h20, 7'h21,
+  logic [6:0] read_only [] = '{7'h00, 7'h04, 7'h0a, 7'h0f, 7'h10, 7'h15, 7'h1a, 7'h1b, 7'h1c, 7'h1f, 7'h20, 7'h21,
                                 7'h22, 7'h23, 7'h24, 7'h27, 7'h28, 7'h2f, 7'h30, 7'h40, 7'h55, 7'h7f};
 
   // Expected reset map
@@ -340,6 +342,7 @@ module tb_control;
       7'h00: return wrong_expectation ? 32'h5A53_0011 : 32'h5A53_0010;
       7'h03: return 32'h7;
       7'h06: return 32'h1;
+      7'h09: return 32'h1;
       default: return 32'h0;
     endcase
   endfunction
@@ -426,7 +429,7 @@ module tb_control;
     if (started) begin
       check((^{sb_rx_trained, sb_link_up, sb_irq_n, spi_miso, reset_osc, reset_ctrl, reset_core, reset_tx,
                          reset_rx, link_loss, link_losses, tx_hold, tx_divider_reset, tx_clock_ready, pll_locked,
-                         core_lane_enable, soft_reset, fault, fault_clear, irq_fault_enable, irq_link, register_read,
+                         core_lane_enable, core_repeat_tables, soft_reset, fault, fault_clear, irq_fault_enable, irq_link, register_read,
                          register_write, register_read_data, frame_active}) !== 1'bx, "unknown control output");
     end
   end
@@ -604,6 +607,11 @@ module tb_control;
     expect_register(7'h03, 32'h2, "LANE_ENABLE");
     repeat (4) @(posedge clk_core);
     check(core_lane_enable == 3'b010, "lane enables not in the core domain");
+    check(core_repeat_tables, "repeat_tables not 1 in the core domain after reset");
+    write_register(7'h09, 32'hffff_fffe);
+    expect_register(7'h09, 32'h0, "COMPRESSION");
+    repeat (4) @(posedge clk_core);
+    check(!core_repeat_tables && core_lane_enable == 3'b010, "repeat_tables 0 not in the core domain");
     write_register(7'h06, 32'hffff_fff8);
     expect_register(7'h06, 32'h0, "IRQ_ENABLE");
     write_register(7'h06, 32'h1);
@@ -633,16 +641,19 @@ module tb_control;
     write_register(7'h01, 32'h5555_aaaa);
     write_register(7'h03, 32'h4);
     write_register(7'h06, 32'h7);
+    write_register(7'h09, 32'h0);
     snapshot_and_wait(cycles);
     for (int index = 0; index < 4; index++) read_register(7'(8'h20 + index), previous[index]);
     write_register(7'h02, 32'h1);
     write_register(7'h02, 32'h8);
     expect_register(7'h01, 32'h0, "SCRATCH in the frame right after a ctrl soft reset");
     // rx has retrained by now, so IRQ_STATUS shows link_up
-    for (int address = 1; address < 9; address++) begin
+    for (int address = 1; address < 10; address++) begin
       if (address != 4) expect_register(7'(address), address == 7 ? 32'h4 : reset_value(7'(address)), "after ctrl soft reset");
     end
     check(!reset_rx || $realtime - reset_rx_rise < 1000.0, "SOFT_RESET clear did not release rx");
+    repeat (4) @(posedge clk_core);
+    check(core_repeat_tables, "repeat_tables not back to 1 in the core domain after a ctrl soft reset");
     for (int index = 0; index < 4; index++) expect_register(7'(8'h20 + index), previous[index], "counter holding register after ctrl soft reset");
 
     // Snapshot with every clock running: done within 16 ctrl cycles, values in range

@@ -5,12 +5,12 @@ set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-out="$root/build/table_builder/tb"
+out="${TABLE_BUILDER_TB_OUT:-$root/build/table_builder/tb}"
 mkdir -p "$out"
 export PYTHONPYCACHEPREFIX="$out/pycache"
 
 python3 "$here/make_cases.py" "$out/cases.txt"
-for corrupt in description count bitstream log symbol; do
+for corrupt in description count bitstream log symbol repeat held fresh; do
   python3 "$here/make_cases.py" --corrupt "$corrupt" "$out/corrupt_$corrupt.txt" > /dev/null
 done
 
@@ -31,15 +31,16 @@ tail -2 "$out/latency1.txt"
 "$out/latency2/Vtb_table_builder_top" "$out/cases.txt" > "$out/latency2.txt" || { cat "$out/latency2.txt"; exit 1; }
 tail -2 "$out/latency2.txt"
 
-# Exit code 1 with a FAIL line is a caught mismatch. A pass, a parse error or a crash is not.
+# Exit code 1 with a FAIL line or an RTL assertion is a caught mismatch. A pass, a parse error or
+# a crash is not. The encoder started early now stops on the state RAM's read-during-write check.
 must_fail() {
   status=0
-  "$out/latency1/Vtb_table_builder_top" "$@" > "$out/must_fail.log" || status=$?
-  if [ "$status" -ne 1 ] || ! grep -q FAIL "$out/must_fail.log"; then
+  "$out/latency1/Vtb_table_builder_top" "$@" > "$out/must_fail.log" 2>&1 || status=$?
+  if [ "$status" -ne 1 ] || ! grep -q -e "^FAIL" -e "Assertion failed" "$out/must_fail.log"; then
     echo "FAIL: wrong expectation not caught (exit $status): $*"
     exit 1
   fi
-  echo "caught as expected: $(grep -m 1 FAIL "$out/must_fail.log" | tr -s ' ')"
+  echo "caught as expected: $(grep -m 1 -e "^FAIL" -e "Assertion failed" "$out/must_fail.log" | tr -s ' ')"
 }
 
 must_fail "$out/corrupt_description.txt"
@@ -47,6 +48,9 @@ must_fail "$out/corrupt_count.txt"
 must_fail "$out/corrupt_bitstream.txt"
 must_fail "$out/corrupt_log.txt"
 must_fail "$out/corrupt_symbol.txt"
+must_fail "$out/corrupt_repeat.txt"
+must_fail "$out/corrupt_held.txt"
+must_fail "$out/corrupt_fresh.txt"
 must_fail "$out/cases.txt" --early-encode
 must_fail "$out/cases.txt" --plant
 must_fail "$out/cases.txt" --normalization-limit 100

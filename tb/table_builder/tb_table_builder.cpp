@@ -1,6 +1,6 @@
 // Table builder testbench: builds each case's tables, checks modes, descriptions and every move of
 // every table against the model's counts, then runs the real encoder on the tables and compares
-// its bitstream with the model's
+// its bitstream with the model's. Repeat-table frames run block after block on the held tables.
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -23,6 +23,7 @@ const int BUILD_TIMEOUT = 4000;
 
 struct Code {
   bool rle = false;
+  bool repeat = false;  // counts and log are the held table's
   int symbol = 0;
   int log = 0;
   std::vector<unsigned char> description;
@@ -39,6 +40,9 @@ struct Case {
   std::string name;
   int nb_seq = 0;
   bool encode = false;
+  int repeat_enable = -1;
+  bool clear = false;
+  char decide = 0;  // c compressed, r raw
   std::vector<int> histogram[3];
   Code code[3];
   std::vector<Sequence> sequences;
@@ -61,6 +65,8 @@ unsigned state_table[3][1024];
 long writes_while_busy = 0;
 long writes_while_done = 0;
 long writes = 0;
+long code_writes[3] = {0, 0, 0};
+unsigned noise = 1;
 bool builder_done = true;
 int last_state_address[3] = {0, 0, 0};
 
@@ -85,12 +91,18 @@ void tick() {
     }
     if (any) {
       writes++;
+      code_writes[i]++;
       if (top->encoder_busy) writes_while_busy++;
       if (builder_done) writes_while_done++;
     }
   }
   if (top->done) builder_done = true;
   if (top->start) builder_done = false;
+  // the mode bit is only valid with start
+  if (!top->start) {
+    noise = noise * 1103515245u + 12345u;
+    top->repeat_enable = (noise >> 16) & 1;
+  }
   top->clk = 1;
   top->eval();
   top->clk = 0;
@@ -132,6 +144,15 @@ bool read_cases(const char* path, std::vector<Case>& cases) {
       int encode = 0;
       fields >> current.nb_seq >> encode;
       current.encode = encode != 0;
+    } else if (kind == "frame") {
+      int clear = -1;
+      std::string decide;
+      fields >> current.repeat_enable >> clear >> decide;
+      current.clear = clear == 1;
+      current.decide = decide.size() == 1 ? decide[0] : 0;
+      if (current.repeat_enable < 0 || current.repeat_enable > 1 || clear < 0 || clear > 1 ||
+          (current.decide != 'c' && current.decide != 'r'))
+        good = false;
     } else if (kind == "hist") {
       int index = -1;
       fields >> index;
@@ -153,10 +174,14 @@ bool read_cases(const char* path, std::vector<Case>& cases) {
         code.rle = true;
         fields >> code.symbol >> text;
         code.description = from_hex(text, good);
-      } else if (mode == "fse") {
+      } else if (mode == "fse" || mode == "rep") {
         Code& code = current.code[index];
-        fields >> code.log >> text;
-        code.description = from_hex(text, good);
+        code.repeat = mode == "rep";
+        fields >> code.log;
+        if (!code.repeat) {
+          fields >> text;
+          code.description = from_hex(text, good);
+        }
         int count;
         while (fields >> count) code.counts.push_back(count);
         fields.clear();
@@ -175,7 +200,9 @@ bool read_cases(const char* path, std::vector<Case>& cases) {
       if (static_cast<int>(current.expected.size()) != current.expected_bytes) good = false;
     } else if (kind == "end") {
       for (int i = 0; i < 3; i++)
-        if (current.histogram[i].empty() || current.code[i].description.empty()) good = false;
+        if (current.histogram[i].empty() || (current.code[i].description.empty() && !current.code[i].repeat))
+          good = false;
+      if (current.repeat_enable < 0) good = false;
       if (current.encode && (current.expected_bytes < 0 ||
                              static_cast<int>(current.sequences.size()) != current.nb_seq))
         good = false;
@@ -312,11 +339,26 @@ std::string check_tables(int index, const Code& code) {
   return "";
 }
 
-bool run(const Case& block, bool second_start, long& normalization, long& tables) {
+void pulse(unsigned char& line, bool compressed = false) {
+  line = 1;
+  top->decide_compressed = compressed;
+  tick();
+  line = 0;
+  top->decide_compressed = 0;
+}
+
+bool run(const Case& block, int number, bool second_start, long& normalization, long& tables) {
+  // the clear comes before the histograms are loaded or in the cycle before start, and the decision
+  // right after done or after the encoder
+  bool early = number % 2 == 0;
+  if (block.clear && early) pulse(top->records_clear);
   load(block);
+  if (block.clear && !early) pulse(top->records_clear);
+  long writes_before[3] = {code_writes[0], code_writes[1], code_writes[2]};
 
   top->start = 1;
   top->sequence_count = block.nb_seq;
+  top->repeat_enable = block.repeat_enable;
   tick();
   top->start = 0;
   long begin = cycle - 1;
@@ -339,6 +381,7 @@ bool run(const Case& block, bool second_start, long& normalization, long& tables
     if (second_start && cycle - begin == 60) {
       top->start = 1;
       top->sequence_count = block.nb_seq == 1024 ? 3 : 1024;
+      top->repeat_enable = !block.repeat_enable;
     }
     tick();
     top->start = 0;
@@ -351,6 +394,8 @@ bool run(const Case& block, bool second_start, long& normalization, long& tables
   long total = cycle - begin;
   tables = total - normalization;
   tick();
+  bool decide_early = number % 3 == 1;
+  if (decide_early) pulse(top->decide, block.decide == 'c');
 
   // modes, logs and descriptions
   for (int i = 0; i < 3; i++) {
@@ -360,11 +405,17 @@ bool run(const Case& block, bool second_start, long& normalization, long& tables
     int symbol = (top->rle_symbol >> (8 * i)) & 0xff;
     int bytes = (top->table_bytes >> (7 * i)) & 0x7f;
     int base = (top->table_base >> (6 * i)) & 0x3f;
+    bool repeated = (top->repeated >> i) & 1;
     char text[160];
-    if (rle != code.rle) {
-      std::snprintf(text, sizeof text, " %s mode %s;", NAMES[i], rle ? "rle" : "fse");
+    if (rle != code.rle || repeated != code.repeat) {
+      std::snprintf(text, sizeof text, " %s mode %s, expected %s;", NAMES[i],
+                    rle ? "rle" : repeated ? "repeat" : "fse", code.rle ? "rle" : code.repeat ? "repeat" : "fse");
       problem += text;
       continue;
+    }
+    if (repeated && code_writes[i] != writes_before[i]) {
+      std::snprintf(text, sizeof text, " %s tables written though repeated;", NAMES[i]);
+      problem += text;
     }
     if (rle && symbol != code.symbol) {
       std::snprintf(text, sizeof text, " %s RLE symbol %d, expected %d;", NAMES[i], symbol, code.symbol);
@@ -374,13 +425,14 @@ bool run(const Case& block, bool second_start, long& normalization, long& tables
       std::snprintf(text, sizeof text, " %s table log %d, expected %d;", NAMES[i], log, code.log);
       problem += text;
     }
-    if (bytes != static_cast<int>(code.description.size())) {
+    // a repeated code has no description, and its length output means nothing
+    if (!repeated && bytes != static_cast<int>(code.description.size())) {
       std::snprintf(text, sizeof text, " %s description of %d bytes, expected %zu;", NAMES[i], bytes,
                     code.description.size());
       problem += text;
       continue;
     }
-    for (int word = 0; word * 4 < bytes; word++) {
+    for (int word = 0; !repeated && word * 4 < bytes; word++) {
       top->table_address = base + word;
       tick();
       for (int byte = 0; byte < 4 && word * 4 + byte < bytes; byte++) {
@@ -409,7 +461,7 @@ bool run(const Case& block, bool second_start, long& normalization, long& tables
   if (normalization > normalization_limit) problem += " normalization over its limit;";
   if (block.nb_seq >= 256 && tables > tables_limit) problem += " tables over their limit;";
 
-  // the real encoder on the written tables
+  // the real encoder on the written and held tables
   if (block.encode && problem.empty()) {
     top->encode = 1;
     tick();
@@ -441,10 +493,14 @@ bool run(const Case& block, bool second_start, long& normalization, long& tables
     }
   }
 
+  if (!decide_early) pulse(top->decide, block.decide == 'c');
+
   std::string modes;
-  for (int i = 0; i < 3; i++) modes += block.code[i].rle ? 'r' : 'f';
-  std::printf("%s %-34s seq %4d %s norm %3ld tables %4ld%s%s\n", problem.empty() ? "ok  " : "FAIL",
-              block.name.c_str(), block.nb_seq, modes.c_str(), normalization, tables,
+  for (int i = 0; i < 3; i++) modes += block.code[i].rle ? 'r' : block.code[i].repeat ? 'R' : 'f';
+  // c or r after the modes marks a block of a repeat-table frame sent compressed or raw
+  const char* sent = !block.repeat_enable ? "  " : block.decide == 'c' ? " c" : " r";
+  std::printf("%s %-34s seq %4d %s%s norm %3ld tables %4ld%s%s\n", problem.empty() ? "ok  " : "FAIL",
+              block.name.c_str(), block.nb_seq, modes.c_str(), sent, normalization, tables,
               block.encode ? " encoded" : "", problem.c_str());
   return problem.empty();
 }
@@ -513,7 +569,7 @@ int main(int argc, char** argv) {
     long normalization = 0;
     long tables = 0;
     long before = writes;
-    if (run(cases[i], i % 7 == 3, normalization, tables))
+    if (run(cases[i], static_cast<int>(i), i % 7 == 3, normalization, tables))
       passed++;
     else
       failed++;
@@ -522,7 +578,9 @@ int main(int argc, char** argv) {
       worst_tables = tables;
       worst_tables_case = cases[i].name;
     }
-    if (writes == before && !(cases[i].code[0].rle && cases[i].code[1].rle && cases[i].code[2].rle)) {
+    bool built = false;
+    for (const Code& code : cases[i].code) built = built || (!code.rle && !code.repeat);
+    if (writes == before && built) {
       std::printf("FAIL %s: no table writes\n", cases[i].name.c_str());
       failed++;
     }

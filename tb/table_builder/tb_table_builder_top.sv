@@ -29,6 +29,13 @@ module tb_table_builder_top #(
   output logic [31:0] table_data,
   output logic [3:0]  phase,
 
+  // repeat-table mode
+  input  logic        repeat_enable,
+  input  logic        records_clear,
+  input  logic        decide,
+  input  logic        decide_compressed,
+  output logic [2:0]  repeated,
+
   // table writes as the encoder sees them
   output logic [2:0]  symbol_write,
   output logic [17:0] symbol_address,
@@ -111,6 +118,11 @@ module tb_table_builder_top #(
     .table_base      (table_base_all),
     .table_address,
     .table_data,
+    .repeat_enable,
+    .records_clear,
+    .decide,
+    .decide_compressed,
+    .repeated,
     .symbol_write,
     .symbol_address  (symbol_address_all),
     .symbol_data     (symbol_data_all),

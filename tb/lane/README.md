@@ -11,6 +11,7 @@ ahead of the back end by up to the ring's size and stalls through its ready sign
 |---|---|---|---|
 | `object_valid`, `object_ready`, `object_length` | in, out, in | 1, 1, 21 | object start with its length in bytes (4,096 to 1,048,576) |
 | `object_abort` | in | 1 | drops the object whose bytes are being taken (see below) |
+| `repeat_tables` | in | 1 | repeat-table mode of the object whose start is taken in the same cycle |
 | `in_valid`, `in_ready`, `in_byte` | in, out, in | 1, 1, 8 | object bytes, one per cycle at most |
 | `out_valid`, `out_ready`, `out_data` | out, in, out | 1, 1, 32 | frame words, first byte in bits 7:0 |
 | `out_bytes` | out | 3 | bytes in the word: 4, except in the last word of a frame (1 to 4, or 0 to 4 after an abort) |
@@ -58,11 +59,26 @@ waiting for its own.
 
 ## Back end
 
-The sequencer takes the head block when it belongs to the object at the head of the object queue. A block
-without sequences is emitted raw at once. Otherwise the recode pass runs when the committed history differs from
-the block's speculative one at its start, and then the table builder and the encoder run, and the block goes
-raw when the encoder overflowed or when the compressed body is not smaller than the block. The committed history
-starts at (1, 4, 8) in every frame and takes the block's end history only when the block is sent compressed.
+The sequencer takes the head block when it belongs to the object at the head of the object queue, and ends an
+aborted object once none of its blocks is left in the ring. The ring shows no head block in the cycle after a
+release, so that cycle is never taken as an empty ring. A block without sequences is emitted raw at once.
+Otherwise the recode pass runs when the committed history differs from the block's speculative one at its start,
+and then the table builder and the encoder run, and the block goes raw when the encoder overflowed or when the
+compressed body is not smaller than the block. The committed history starts at (1, 4, 8) in every frame and takes
+the block's end history only when the block is sent compressed.
+
+With repeat-table mode on, a compressed block may reuse the table that the decoder holds for a code from the
+previous compressed block of the frame. The lane samples `repeat_tables` in the cycle it takes an object start, and
+the ring writes that mode into every descriptor of the object, with a first-block flag on the object's first
+block only. The bit can change while the back end still codes the blocks of the object before, and those blocks
+keep the mode of their own object. An aborted object's closed blocks keep their flags, and the next object's first
+block has its flag set. The sequencer hands the head block's mode to the table builder as `repeat_enable` with
+`tables_start`. When it takes a block with the first-block flag it pulses `records_clear` in its one BLOCK cycle,
+which comes before `tables_start` and also for a block without sequences, so no frame repeats a table of the frame
+before. At DECIDE it pulses `decide` with the raw-or-compressed result for the table builder's held records. The
+size sum counts no description bytes for a repeated code. The emission writes mode 3 into the code's field of the
+symbol compression modes byte and skips its description. The encoder needs no change, because it takes the table
+logs at its start and a repeated code keeps the tables already in its RAMs.
 
 The recode pass handles one sequence per cycle. Each distance is compared a cycle ahead with every value the
 history can hold after the sequence before it, so the loop itself only picks the right compares by how the
@@ -86,13 +102,19 @@ make -C tb/lane rle      # raw and RLE objects only
 make -C tb/lane mutants  # planted faults, about 15 minutes
 ```
 
+`run.sh` writes to `build/lane/tb/`, or to the folder in `LANE_TB_OUT` when it is set.
+
 `run.sh` first runs the recode pass alone (`recode/`) on 32 blocks of up to 1,024 sequences whose distances are
 drawn mostly from the history entries, r1 - 1 and r1 - 2, with and without literals, and compares every repeat
 code, the end history and the offset-code counts with `zmodel.offset_value`.
 
 `make_plan.py` then builds the lane's objects with `tests/cases/generate.py` and the expected frames with
 `zmodel.compress`, and writes a plan of runs. Objects of one run follow each other on one lane with no reset,
-each with its own input and output percentages (the chance of offering a byte and of taking a word in a cycle).
+each with its own input and output percentages (the chance of offering a byte and of taking a word in a cycle)
+and its own repeat-table mode, with which the model codes its expected frame. The testbench drives
+`repeat_tables` with an object's mode while it offers the object's start, and switches it to the next object's
+mode once the first byte has been taken, so a lane that takes the bit anywhere but at the start codes part of a
+frame in the wrong mode.
 The testbench (`tb_lane.cpp` with the probes in `tb_lane_top.sv`) compares every frame with the model byte for
 byte, checks that an aborted frame starts with the right header and ends with `out_abort`, and checks the
 counters at the end. It fails on a word with a wrong byte count, on the match finder's fault flag, on any
@@ -103,10 +125,27 @@ assertion in the RTL, and when nothing moves for 200,000 cycles.
 | mixed | text, logs, database pages, zeros, random data and back-to-back matches with random stalls on both sides |
 | predecessors | one 16,385-byte text object after a random object, an aborted back-to-back match object, an aborted zero object and an object aborted before its first byte, all giving the same frame |
 | backpressure | output taken in 5 to 10% of cycles, so the ring fills and the histogram counts meet back to back, and an abort with the ring full |
-| edges | a raw block whose match moved the speculative history followed by repeat offsets, with and without stalls, distances 32,704 and 32,705, and matches ending one and four bytes before a block end |
+| edges | a raw block whose match moved the speculative history followed by repeat offsets, with and without stalls, distances 32,704 and 32,705, matches ending one and four bytes before a block end, and a recoded block whose end history differs from the match finder's (below) |
 | rate | objects from 4,096 bytes to 64 KB and a recoded block of 1,024 sequences, with free input and output |
 | shared | random 8 KB and 4 KB objects and back-to-back matches with the output taken in a third of the cycles |
+| switch | 64 KB of text in mode on, logs in mode off and text in mode on again, each started while the last block of the one before is still ahead of the back end, then text aborted at 30,000 bytes and at 45,000 bytes with the ring full, each followed by text in mode on |
 
+The other runs mix both modes, and most objects run with the mode on, as after reset. For an object marked in
+the plan, the testbench counts the frame headers and blocks that the back end has begun, and fails if the back
+end has already begun the last block of the object before when the object's start is taken. `make_plan.py` checks that this
+last block repeats a table in mode on, so that coding it in the other mode changes the frame, and that text and
+logs give different frames in the two modes.
+
+`recode_then_repeat` sends its first block raw after one match at distance 300. Its second block copies at
+distance 1,000 and is recoded, and ends with the history (1000, 1, 4) where the match finder has (1000, 300, 1).
+The third block's first match, at distance 300, is repeat code 2 only in the match finder's history, so the
+back end must recode that block too. `make_plan.py` checks this from the model's trace.
+
+Known failure: the abort at 45,000 bytes in the switch run stops the lane, and the run ends on the 200,000-cycle
+watchdog. The sequencer leaves IDLE for ABORT_WAIT in the cycle after a block release, when the ring shows no
+head block for one cycle, so it ends the aborted frame while a closed block of that object is still in the ring.
+That block then waits at the head for ever. It happens when the object's digest is ready before its last closed
+block has been emitted, which needs the ring full at the abort. The release 1.0 RTL does the same.
 For every object offered without input stalls the testbench prints the input rate, which is the object's length
 over the cycles from the offer of its start to its last byte taken, and the cycles in which an output word
 waited meanwhile. It also prints the back end's cycles per block, from the start of the block to the end of its
@@ -141,7 +180,13 @@ to the hard block gives about 2,945 cycles against its fill of 4,096.
 ## Checks seen to fail
 
 `run.sh` ends with two runs on wrong expectations, and fails unless each is reported: one repeat code flipped in
-the recode vectors, and one bit flipped in one expected frame. `mutants.py` builds the CI set on copies of the
+the recode vectors, and one bit flipped in one expected frame.
+
+Copies of the RTL with one change each also failed the CI set. The sequencer setting `synced` after a recoded
+block failed on `recode_then_repeat` in both modes, and passed the set without that object. A lane register
+that takes the mode at each object start for the back end failed in the mixed, predecessors, edges and switch
+runs. Records cleared at each object start instead of at a first block, and never cleared, failed in several
+runs each. `mutants.py` builds the CI set on copies of the
 RTL with one planted fault each and fails unless every copy fails with the message expected of it.
 
 | Planted fault | Caught by |

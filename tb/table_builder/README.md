@@ -3,7 +3,9 @@
 The table builder (`rtl/lane/table_builder.sv` and the `tab_` modules beside it) turns the three code histograms
 of a block into the modes, table logs and table descriptions the block carries, and into the symbol and state
 tables the backward encoder reads. The three codes go through every step side by side, each in its own `tab_code`
-instance, and share one scratch block RAM of 1,024 x 18.
+instance, and share one scratch block RAM of 1,024 x 18. In repeat-table mode it also keeps a record of the table
+the decoder holds for each code and decides, per code, whether the block repeats that table instead of sending a
+new one.
 
 A block runs through these steps after `start`:
 
@@ -20,21 +22,40 @@ A block runs through these steps after `start`:
    that every region of a code lands on a multiple of its own size.
 5. Spread. The counts are expanded in rank order, two ranks per cycle on both ports of the scratch RAM, with the
    symbol of each code side by side in one word. A scanner reads each code's counts from its symbol store and
-   gives each present symbol its slot on the way.
-6. State tables. Cell c of a table of size S holds rank k = c * step^-1 modulo S, so the builder reads the
+   gives each present symbol its slot on the way. Every FSE code is spread, also one that may end up repeating,
+   because the repeat decision runs beside the spread and only the state tables wait for it.
+6. Repeat decision, beside the spread. It runs when the block's mode bit is set and at least one FSE code has a
+   repeatable record, and otherwise the block takes exactly the cycles of release 1.0. The description pass of
+   step 8 runs once without writing, one item every other cycle (a code's header, each symbol up to its last
+   present one, its end). In the cycles between, each symbol's count is read a second time, five cycles after
+   the first read, and the match length code's multiplier forms h * (new bits - held bits). The new bits of a
+   symbol are (L << 4) - log2(n) from its count after the fix, and the held bits come from the held store. One
+   shared unit (`tab_repeat`) takes the codes in turn and sums, in sixteenths of a bit, every field of the
+   description with its padding, the difference L - Lh of the initial states and the products, which gives
+   new cost - held cost of the specification's rule. A code repeats when that sum is not negative, the record is
+   repeatable, the mode is on, and every present symbol has held bits and does not lie past the held table's
+   last symbol. The pass takes two cycles per item and about a dozen for the pipeline, so it fits inside the
+   spread of a 512-cell table unless nearly every symbol of all three codes is present, and the spread waits for
+   it otherwise.
+7. State tables. Cell c of a table of size S holds rank k = c * step^-1 modulo S, so the builder reads the
    spread back in cell order and knows each cell's symbol. A per-symbol rank counter, a read-modify-write in one
    cycle, gives each cell its rank among its symbol's cells, and the rank fixes the cell's one or two state-table
    entries and, for the lowest cell, the symbol-table entry. The literal and match length codes always share a
    table log, so they read one address on port A. The offset code reads port A too unless its table is the
-   smaller one (256 cells against 512), and then port B.
-7. Descriptions. A third pass over the histograms forms each count again through the same multipliers and writes
+   smaller one (256 cells against 512), and then port B. Only codes that build a new table are written. A
+   repeated code leaves the encoder's tables as the last build wrote them, so when both length codes repeat the
+   step covers the offset table alone, and when every FSE code repeats it ends after its drain cycles.
+8. Descriptions. A third pass over the histograms forms each count again through the same multipliers and writes
    the descriptions of literal lengths, offsets and match lengths into the upper half of the scratch RAM, on port
-   B once the offset code no longer reads its cells there.
+   B once the offset code no longer reads its cells there. The new description of a repeated code is written
+   too but not sent. The same pass records the table of every code that built one: its held bits per symbol
+   (0 for an absent symbol) in the code's held store, its table log and its last symbol.
 
 `done` follows the last table write and the last description byte. Normalization follows the rule of the
 project's specification exactly, and so do region placement, slots and state-table entries (its section "Encoder
 tables"). The descriptions follow the Zstandard Compression Format, section "FSE Table Description", and the spread
-its section "From normalized distribution to decoding tables".
+its section "From normalized distribution to decoding tables". The repeat decision and the held records follow the
+specification's section "Repeat-table mode" bit for bit, with the same fixed-point log2.
 
 ## Interface
 
@@ -49,13 +70,18 @@ its section "From normalized distribution to decoding tables".
 | `ll_count`, `ml_count`, `of_count` | in | 11 | counts, `HISTOGRAM_LATENCY` cycles after their address |
 | `rle` | out | 3 | the code is in RLE mode |
 | `rle_symbol` | out | 3 x 8 | the single present symbol of an RLE code (the first present symbol otherwise) |
-| `table_log` | out | 3 x 4 | table log L of each code (also driven for RLE codes, where it means nothing) |
-| `table_bytes` | out | 3 x 7 | description length in bytes, 1 for an RLE code |
+| `table_log` | out | 3 x 4 | table log L of each code, the held table's log for a repeated code (also driven for RLE codes, where it means nothing) |
+| `table_bytes` | out | 3 x 7 | description length in bytes, 1 for an RLE code, the unsent new description's length for a repeated code |
 | `table_base` | out | 3 x 6 | first 32-bit word of each code's description |
 | `table_address`, `table_data` | in, out | 6, 32 | description read, one cycle of latency, first byte in bits 7:0 |
 | `symbol_write`, `symbol_address`, `symbol_data` | out | 3 x (1, 6, 23) | encoder symbol table writes |
 | `state_write_a`, `state_address_a`, `state_data_a` | out | 3 x (1, 10, 13) | encoder state table writes, port A |
 | `state_write_b`, `state_address_b`, `state_data_b` | out | 3 x (1, 10, 13) | encoder state table writes, port B |
+| `repeat_enable` | in | 1 | the block's repeat-table mode bit, taken with `start` |
+| `records_clear` | in | 1 | one-cycle pulse that makes the three records not repeatable, for a frame's first block |
+| `decide` | in | 1 | one-cycle pulse after `done`: the block last built was sent |
+| `decide_compressed` | in | 1 | with `decide`: sent compressed (1) or raw (0) |
+| `repeated` | out | 3 | the code repeats its held table, from `done` until the next `start` |
 
 Index 0 of every three-wide port is the literal length code, 1 the match length code and 2 the offset code, as on
 the encoder. The table write ports connect straight to the encoder's ports of the same names. The parameter
@@ -67,13 +93,36 @@ arrival, so the store may drive them from a RAM output.
 - `start` is taken only while the builder is idle, and a `start` while busy changes nothing.
 - The builder writes the encoder's tables in the state-table step, so `start` must not be given while the encoder
   is busy, and the encoder must not be started before `done`.
-- The histograms must stay unchanged from `start` to `done`, because the builder reads them three times. Counts
-  at addresses beyond a code's symbols (36 to 52 for literal lengths, 32 to 52 for offsets, whose address wraps to
-  0 to 20) are ignored. Every count must be exact, and every code must have at least one present symbol.
-- `rle`, `rle_symbol`, `table_log`, `table_bytes`, `table_base` and the description area hold from `done` until
-  the next `start`. The descriptions are read through `table_address` only while the builder is idle, because
-  the same RAM ports spread and read cells during a build. `table_data` comes straight from the block RAM's
-  outputs, so the reader must register it before using it.
+- The histograms must stay unchanged from `start` to `done`, because the builder reads them three times, and
+  five times when it decides a repeat. Counts at addresses beyond a code's symbols (36 to 52 for literal lengths,
+  32 to 52 for offsets, whose address wraps to 0 to 20) are ignored. Every count must be exact, and every code
+  must have at least one present symbol.
+- `records_clear` comes while the builder is idle, at the latest in the cycle before the first block's `start`,
+  and never with `start`.
+- `decide` comes once for every block that ran the builder, after its `done` and before the next `start`. A block
+  without sequences does not run the builder and gets no `decide`.
+- The encoder takes `table_log` at its start, so a repeated code's final state is written in the held table's log.
+  `rle` is 0 for a repeated code, and the emission leaves out its description.
+- `rle`, `rle_symbol`, `table_log`, `table_bytes`, `table_base`, `repeated` and the description area hold from
+  `done` until the next `start`. The descriptions are read through `table_address` only while the builder is
+  idle, because the same RAM ports spread and read cells during a build. `table_data` comes straight from the
+  block RAM's outputs, so the reader must register it before using it.
+
+### Held records
+
+Each code's record is a repeatable flag, the table log, the last symbol and a held store of one byte per symbol
+in distributed RAM (36, 53 and 32 entries). The store keeps the held bits (L << 4) - log2(n) rather than the count
+n, because the decision needs nothing else and the byte also marks an absent symbol (a present one has at least 1).
+Symbols past the last one are taken as absent. The store, log and last symbol change only when a code builds a new
+table, in the description pass, which comes after that block's decision. The flag changes only at `decide`:
+
+| Block | Record of a code |
+|---|---|
+| reset or `records_clear` | not repeatable |
+| new table, sent compressed | repeatable |
+| new table, sent raw | not repeatable (the encoder no longer holds the decoder's table) |
+| RLE, sent compressed | not repeatable |
+| RLE sent raw, or repeated | unchanged |
 
 ### Description area
 
@@ -119,6 +168,33 @@ one dominant symbol first or last, and a few symbols, for nbSeq of 1 to 3, 15 to
 31, match length codes to 47, offset codes to 14), the case also has sequences that realize its histograms, and
 its bitstream comes from `zmodel.encode_bitstream`. That holds for 151 of the 306 cases.
 
+These single blocks run with `repeat_enable` low. Each is followed by `decide` with the block sent compressed and
+no `records_clear`, so the builder holds repeatable tables and must still never repeat one with the mode off.
+
+Repeat-table frames follow them, 53 blocks of eight frames traced with the mode on and run in frame order on the
+same builder. The first block of each frame comes after `records_clear`, and every block is followed by `decide`
+with the trace's raw-or-compressed result. The case script keeps the three records itself from the rule, works
+out both costs of every code that may repeat, and stops unless the trace agrees block by block (costs, modes,
+held table logs). A repeated code expects `repeated` set, `rle` clear, the held table log and the held counts,
+which the testbench's copy of the encoder tables must still hold. The frames are text, logs and back-to-back
+matches of 16,385 bytes from `tests/cases/generate.py`, and text around a block of noise, a block of back-to-back
+matches, random data with no match, and noise with a few codes spaced alike in every block. The script stops
+unless they hold, between them:
+
+| Case | Example |
+|---|---|
+| each code repeated alone, and all three | `logs_64k.2`, `text_64k.4`, `hard_16385.1`, `text_64k.7` |
+| a repeat rejected for a symbol the held table lacks, and for its cost | `text_64k.2`, `text_64k.1` |
+| a raw block that wrote the table, after which the next block would repeat that table, or the one before it | `raw_own.2`, `raw_tables.3` |
+| a compressed RLE block, after which a block would repeat the table before it | `rle_tables.3` |
+| a repeat after a raw block that repeated the code, had it in RLE mode, or had no sequences | `raw_tables.3`, `raw_rle.4`, `raw_empty.4` |
+| the first block of a frame, which would repeat a table of the frame before | `raw_tables.0`, `rle_tables.0` |
+
+The "would repeat" cases are worked out from the records that a wrong builder would keep, so each fails on
+such a builder. The clear comes before the histograms are loaded or in the cycle before `start`, and the
+decision right after `done` or after the encoder, alternating between blocks. `repeat_enable` is random in every
+cycle but the one of `start`.
+
 The histogram store of the testbench holds junk beyond each code's symbols, which the builder must not count.
 
 ## Checks
@@ -127,9 +203,10 @@ The histogram store of the testbench holds junk beyond each code's symbols, whic
 make -C tb/table_builder
 ```
 
-runs `run.sh`, which needs Python 3 with `sw/zmodel` and Verilator, takes about 30 seconds from scratch and
-writes to `build/table_builder/tb/`. It builds the testbench with histogram reads of one and of two cycles, runs
-every case on both after a reset in the middle of a first build, and then runs the wrong expectations below.
+runs `run.sh`, which needs Python 3 with `sw/zmodel` and Verilator, takes about 50 seconds from scratch and
+writes to `build/table_builder/tb/` (or to the folder in `TABLE_BUILDER_TB_OUT`). It builds the testbench with
+histogram reads of one and of two cycles, runs every case on both after a reset in the middle of a first build,
+and then runs the wrong expectations below.
 Every block also gets a second `start` while it is busy, which must change nothing. For each block the testbench
 checks:
 
@@ -138,10 +215,12 @@ checks:
 - every symbol's region size and initial state, and every move of every state of every present symbol through
   the tables written on the encoder's ports, against a decoding table built from the model's counts by the
   format's spread and baselines;
-- the real encoder (`rtl/lane/encoder.sv`), started after `done` on the written tables, against the model's
-  bitstream, byte for byte, and its length;
+- `repeated`, and for a repeated code the held table log, no write to its tables during the block, and the
+  moves of the held table as above;
+- the real encoder (`rtl/lane/encoder.sv`), started after `done` on the written and held tables, against the
+  model's bitstream, byte for byte, and its length;
 - no table write while the encoder is busy or after `done`, and at least one table write for a block with an FSE
-  code;
+  code that does not repeat;
 - normalization within 150 cycles, and tables within 810 cycles for blocks of 256 sequences or more.
 
 The RTL also stops the simulation if a normalization product of an FSE code reaches 2^21 or the counts before the
@@ -149,9 +228,11 @@ fix add up to more than S.
 
 ## Checks seen to fail
 
-`run.sh` runs these wrong expectations and fails unless each run exits with status 1 and a FAIL line: one flipped
-description bit, one count moved between two symbols, one flipped bitstream bit, one table log one too small, one
-RLE symbol changed, the encoder started 400 cycles into a build (`--early-encode`), one bit of one state entry
+`run.sh` runs these wrong expectations and fails unless each run exits with status 1 and a FAIL line or an RTL
+assertion: one flipped description bit, one count moved between two symbols, one flipped bitstream bit, one
+table log one too small, one RLE symbol changed, a repeated code expected with a new table, one held count moved,
+a new table expected as repeated, the encoder started 400 cycles into a build (`--early-encode`, which the
+state RAM's read-during-write assertion now stops before the testbench's own check), one bit of one state entry
 flipped before the table check (`--plant`), and limits of 100 cycles for normalization and 770 for the tables.
 
 Copies of the RTL with one change each were also run against the cases, and each failed. The changes were counts
@@ -162,6 +243,11 @@ current run, the class pointers not doubled, the largest count's region left out
 largest count going to the later symbol, zero-repeat flags every two zeros, no port A state writes, no table
 writes at all ("no table writes"), a symbol write in every idle cycle ("table writes while idle"), and the
 descriptions never finishing ("no done").
+
+Six copies with one change each to the repeat records or decision failed as well: `records_clear` ignored
+(`raw_tables.0` repeats), a raw block leaving the records alone (`raw_own.2`), a raw block dropping RLE codes' records
+(`raw_rle.4`), a compressed RLE block keeping the record (`rle_tables.3`), the mode taken from `repeat_enable`
+after `start` (50 blocks), and repeated codes building their tables ("tables written though repeated").
 
 ## Not covered
 

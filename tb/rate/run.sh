@@ -11,15 +11,16 @@ jobs="${RATE_JOBS:-4}"
 export PYTHONPATH="$root/sw"
 export PYTHONPYCACHEPREFIX="$out/pycache"
 
-# set, data kind, objects per lane, the host's answer time in cycles, and the lane offsets in
-# cycles after lane 0's first byte
+# set, data kind, objects per lane, the host's answer time in cycles, the lane offsets in cycles
+# after lane 0's first byte, and repeat-table mode (on unless given)
 case "$form" in
   ci)
     runs="4k hard 4
 4k random 4
 8193 hard 4
 8193 random 4
-recode hard 2" ;;
+recode hard 2
+repeat hard 2" ;;
   full)
     runs="4k hard 12
 4k random 12
@@ -37,7 +38,13 @@ alternating random 12
 alternating random 12 150
 recode hard 12 0 0,0,0
 recode hard 12 0 0,1365,2731
-recode hard 12 0 0,6827,13653" ;;
+recode hard 12 0 0,6827,13653
+repeat hard 12 0 0,0,0
+repeat hard 12 0 0,1365,2731
+repeat hard 12 0 0,6827,13654
+repeat_cost hard 12 0 0,0,0
+recode hard 12 0 0,0,0 off
+repeat hard 12 0 0,0,0 off" ;;
   *)
     echo "usage: run.sh ci|full" >&2
     exit 2 ;;
@@ -74,24 +81,27 @@ verilator --cc --exe --build -j "$jobs" -O2 --x-assign unique --x-initial unique
 bench="$out/obj/Vtb_rate_top"
 
 folder_of() {
-  local set="$1" kind="$2" reply="${4:-0}" offsets="${5:-0,0,0}"
+  local set="$1" kind="$2" reply="${4:-0}" offsets="${5:-0,0,0}" mode="${6:-on}"
   local folder="$out/$form/runs/$set-$kind"
   [ "$reply" = 0 ] || folder="$folder-reply$reply"
   [ "$offsets" = 0,0,0 ] || folder="$folder-offsets-${offsets//,/-}"
+  [ "$mode" = on ] || folder="$folder-repeat-$mode"
   echo "$folder"
 }
 
 # One simulation per set and kind. Its exit status goes into its folder, so a crash shows up
 # in the summary as a run without a PASS line.
 run_one() {
-  local set="$1" kind="$2" count="$3" reply="${4:-0}" offsets="${5:-0,0,0}"
+  local set="$1" kind="$2" count="$3" reply="${4:-0}" offsets="${5:-0,0,0}" mode="${6:-on}"
   local folder
   folder=$(folder_of "$@")
   mkdir -p "$folder"
   python3 "$here/make_plan.py" "$set" "$kind" "$count" "$folder/plan.txt" --offsets "$offsets" \
-    > "$folder/plan.log" 2>&1 || { echo "ERROR plan for $set $kind failed" > "$folder/result.txt"; return; }
+    --repeat-tables "$mode" > "$folder/plan.log" 2>&1 ||
+    { echo "ERROR plan for $set $kind failed" > "$folder/result.txt"; return; }
   local status=0
-  "$bench" --plan "$folder/plan.txt" --reply-delay "$reply" > "$folder/result.txt" 2>&1 || status=$?
+  "$bench" --plan "$folder/plan.txt" --reply-delay "$reply" --repeat-tables "$mode" > "$folder/result.txt" 2>&1 ||
+    status=$?
   echo "$status" > "$folder/status"
   echo "$(basename "$folder"): exit $status, $(grep -c '^object' "$folder/result.txt") objects, $(grep -E '^(PASS|FAIL [0-9])' "$folder/result.txt" || echo 'no verdict')"
 }
@@ -135,6 +145,32 @@ mkdir -p "$corrupt"
 python3 "$here/make_plan.py" 4k hard 2 "$corrupt/plan.txt" --corrupt > /dev/null
 must_fail corrupt_frame "^FAIL frame byte" --plan "$corrupt/plan.txt"
 must_fail slow_host "^FAIL rate of lane" --plan "$out/$form/runs/4k-random/plan.txt" --reply-delay 1200
+
+# Frames expected with repeat-table mode off, while the lanes code with it on
+wrong_mode="$out/$form/must_fail/wrong_mode"
+mkdir -p "$wrong_mode"
+python3 "$here/make_plan.py" recode hard 1 "$wrong_mode/plan.txt" --repeat-tables off > /dev/null
+must_fail wrong_mode "^FAIL frame byte" --plan "$wrong_mode/plan.txt"
+
+# The trace checks of the two repeat objects, each given the other object. With matches of length 5
+# in block 0 the last block has no new symbol, and without them it rejects no code by cost.
+trace_must_fail() {
+  local name="$1" code="$2" pattern="$3"
+  local status=0
+  (cd "$here" && python3 -c "import make_plan, generate, zmodel
+$code") > "$out/$form/must_fail/$name.txt" 2>&1 || status=$?
+  if [ "$status" -ne 1 ] || ! grep -q "$pattern" "$out/$form/must_fail/$name.txt"; then
+    echo "FAIL: $name was not caught (exit $status)"
+    exit 1
+  fi
+  echo "bad input caught, $name: $(cat "$out/$form/must_fail/$name.txt")"
+}
+
+trace_must_fail repeat_trace "data = make_plan.repeat_worst(make_plan.REPEAT_SEED, generate.ML_USUAL)
+make_plan.check_repeat_worst('planted', zmodel.compress_with_trace(data)[1])" "is not the worst repeat block"
+trace_must_fail repeat_cost_trace "data = make_plan.repeat_worst(make_plan.REPEAT_SEED)
+make_plan.check_repeat_worst('planted', zmodel.compress_with_trace(data)[1], by_cost=True)" \
+  "is not the worst block rejected by cost"
 
 # A back-end bar of 1,000 cycles, below what a full block takes, must fail the summary.
 status=0

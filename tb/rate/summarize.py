@@ -94,6 +94,8 @@ def read_run(folder, min_rate, fill):
                 "encoded_max": max((int(block["wait"]) + int(block["backend"]) for block in full), default=None),
                 "wait_max": max(int(block["wait"]) for block in own),
             })
+        full_blocks = [block for block in blocks if int(block["sequences"]) == FULL_BLOCK]
+        worst = max(full_blocks, key=lambda block: int(block["backend"]), default=None)
         total = {key: sum(int(item[key]) for item in lanes)
                  for key in ("stall_input", "stall_output", "gate_wait", "port_conflicts", "out_held", "no_byte",
                              "refused")}
@@ -107,6 +109,8 @@ def read_run(folder, min_rate, fill):
             "cycles": int(summary["cycles"]),
             "seconds": float(summary["seconds"]),
             "per_lane": per_lane,
+            "worst": worst and {key: worst[key] for key in ("lane", "object", "index", "recode", "tables", "encode",
+                                                             "backend", "fill")},
             **total,
         }
     except (KeyError, ValueError) as error:
@@ -165,6 +169,20 @@ def main():
                   f"| {lane['lowest_object']:.4f} | {lane['stall_input']} | {lane['stall_output']} "
                   f"| {lane['port_conflicts']} | {lane['full']} | {lane['recoded']} | "
                   + " | ".join(str(cell) for cell in cells) + f" | {lane['wait_max']} |")
+    print()
+    print(f"The longest back end of a block of {FULL_BLOCK} sequences in each run, with its steps, against the")
+    print(f"{args.fill}-cycle fill of a hard block, and the block's own fill (cycles from the lane's previous close).")
+    print()
+    print("| Run | Lane | Object | Block | Recode | Tables | Encode | Back end | Margin to the bar | Own fill |")
+    print("|---|---|---|---|---|---|---|---|---|---|")
+    for row in rows:
+        worst = row["worst"]
+        if worst is None:
+            print(f"| {row['name']} | none | | | | | | | | |")
+            continue
+        print(f"| {row['name']} | {worst['lane']} | {worst['object']} | {worst['index']} | {worst['recode']} "
+              f"| {worst['tables']} | {worst['encode']} | {worst['backend']} | {args.fill - int(worst['backend'])} "
+              f"| {worst['fill'] if worst['fill'] != '0' else 'first block'} |")
     print()
     if problems:
         for problem in problems:

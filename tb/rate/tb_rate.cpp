@@ -94,6 +94,7 @@ struct Options {
   double min_rate = 0.889;
   int reply_delay = 0;
   int cdc_delay = 4;
+  bool repeat_tables = true;
   uint64_t limit = 0;
   Slots link;
 };
@@ -155,6 +156,7 @@ class Bench {
     top_->clk = 0;
     top_->reset = 1;
     top_->lane_enable = 7;
+    top_->repeat_tables = options_.repeat_tables;
     top_->link_epoch = 0;
     top_->link_cause = 0;
     top_->link_loss = 0;
@@ -749,6 +751,13 @@ int main(int argc, char** argv) {
       options.min_rate = std::atof(argv[++i]);
     } else if (arg == "--reply-delay" && has_value) {
       options.reply_delay = std::atoi(argv[++i]);
+    } else if (arg == "--repeat-tables" && has_value) {
+      std::string mode = argv[++i];
+      if (mode != "on" && mode != "off") {
+        std::printf("ERROR bad --repeat-tables %s\n", mode.c_str());
+        return 2;
+      }
+      options.repeat_tables = mode == "on";
     } else if (arg == "--limit" && has_value) {
       options.limit = std::strtoull(argv[++i], nullptr, 10);
     } else if (arg == "--link-rate" && has_value) {

@@ -16,6 +16,7 @@ module tb_rate_top (
   input  logic [7:0]        link_epoch,
   input  logic              rx_trained,
   input  logic [2:0]        lane_enable,
+  input  logic              repeat_tables,
   output logic              tx_grant,
   output logic              status_sent,
   output logic              protocol_loss,
@@ -88,7 +89,7 @@ module tb_rate_top (
     lane compress (
       .clk, .reset,
       .object_valid(object_valid[index]), .object_ready(object_ready[index]),
-      .object_length(object_length[index]), .object_abort(object_abort[index]),
+      .object_length(object_length[index]), .object_abort(object_abort[index]), .repeat_tables,
       .in_valid(in_valid[index]), .in_ready(in_ready[index]), .in_byte(in_byte[index]),
       .out_valid(out_valid[index]), .out_ready(out_ready[index]), .out_data(out_data[index]),
       .out_bytes(out_bytes[index]), .out_last(out_last[index]), .out_abort(out_abort[index]),

@@ -50,6 +50,9 @@ module card_model (
         file = $fopen({folder, "/", name, ".zst"}, "rb");
         for (value = $fgetc(file); value != -1; value = $fgetc(file)) item.frame.push_back(8'(value));
         $fclose(file);
+        file = $fopen({folder, "/", name, ".off.zst"}, "rb");
+        for (value = $fgetc(file); value != -1; value = $fgetc(file)) item.frame_off.push_back(8'(value));
+        $fclose(file);
         known.push_back(item);
       end
       if (handle != 0) $fclose(handle);
@@ -67,6 +70,9 @@ module card_model (
     byte unsigned bytes[$];
     int           reason;
     bit           marked;
+    bit           started;
+    bit           repeat_mode;
+    bit           coding;
   endclass
 
   typedef struct packed {
@@ -114,6 +120,7 @@ module card_model (
   logic [31:0] scratch;
   logic [3:0]  soft_reset;
   logic [2:0]  lane_enable = 3'h7;
+  bit          repeat_tables = 1'b1;
   logic [1:0]  fault_bits;
   logic [2:0]  irq_enable = 3'h1;
   logic [2:1]  irq_status;
@@ -507,6 +514,9 @@ module card_model (
       while (state.fifo.size() == 0) #13.3;
       entry = state.fifo[0];
       started = generation;
+      if (state.slots.size() > 0 && state.slots[0].tag == entry.tag && !state.slots[0].started) begin
+        object_start(lane, state.slots[0]);
+      end
       #(entry.bytes == 0 ? 13.3 : entry.bytes * 13.3);
       if (started != generation || state.fifo.size() == 0) continue;
       void'(state.fifo.pop_front());
@@ -518,6 +528,8 @@ module card_model (
         item.taken += entry.bytes;
         if (item.taken >= item.length && item.received >= item.length) begin
           void'(state.slots.pop_front());
+          // Marked here rather than in the task, so that the next object's start in this loop sees it
+          item.coding = 1'b1;
           fork
             compress(item, generation);
           join_none
@@ -535,9 +547,28 @@ module card_model (
     join_none
   end
 
+  // Repeat-table mode is sampled as a lane starts an object. The testbench reads the starts of lane 0 and the
+  // objects that were still being coded when the next one on their lane started in the other mode.
+  bit lane0_modes [$];
+  int mode_overlaps [2];
+
+  function automatic void object_start(input int lane, input CardFrame item);
+    item.started = 1'b1;
+    item.repeat_mode = repeat_tables;
+    if (lane == 0) lane0_modes.push_back(repeat_tables);
+    for (int tag = 0; tag < 256; tag++) begin
+      CardFrame other;
+      other = table_by_tag[tag];
+      if (lane == 0 && other != null && other.lane == lane && other.coding && other.repeat_mode != repeat_tables) begin
+        mode_overlaps[other.repeat_mode]++;
+      end
+    end
+  endfunction
+
   task automatic compress(input CardFrame item, input int started);
     byte unsigned frame[$];
     #(5000.0 + item.length * 2.0);
+    item.coding = 1'b0;
     if (started != generation || table_by_tag[item.tag] != item) return;
     foreach (known[index]) begin
       if (known[index].data.size() == item.length) begin
@@ -549,7 +580,7 @@ module card_model (
           end
         end
         if (same) begin
-          frame = known[index].frame;
+          frame = item.repeat_mode ? known[index].frame : known[index].frame_off;
           break;
         end
       end
@@ -748,6 +779,7 @@ module card_model (
       REG_IRQ_ENABLE: return {29'h0, irq_enable};
       REG_IRQ_STATUS: return {29'h0, irq_status, |fault_bits};
       REG_SNAPSHOT: return {20'h0, stale, 6'h0, snapshot_done, snapshot_busy};
+      REG_COMPRESSION: return {31'h0, repeat_tables};
       REG_RX_PACKETS: return held[12];
       REG_RX_ERRORS: return held[13];
       REG_TX_PACKETS: return held[14];
@@ -769,6 +801,7 @@ module card_model (
         soft_reset = value[3:0];
       end
       REG_LANE_ENABLE: lane_enable = value[2:0];
+      REG_COMPRESSION: repeat_tables = value[0];
       REG_FAULT: fault_bits = fault_bits & ~value[1:0];
       REG_IRQ_ENABLE: irq_enable = value[2:0];
       REG_IRQ_STATUS: irq_status = irq_status & ~value[2:1];
@@ -801,6 +834,7 @@ module card_model (
     scratch = 32'h0;
     soft_reset = 4'h0;
     lane_enable = 3'h7;
+    if (fault != "compression_kept") repeat_tables = 1'b1;
     irq_enable = 3'h1;
     irq_status = 2'b00;
     snapshot_done = 1'b0;

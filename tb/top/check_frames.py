@@ -17,7 +17,7 @@ import zdec  # noqa: E402
 import zmodel  # noqa: E402
 
 
-def check(frames_list, flip=False):
+def check(frames_list, flip=False, repeat_tables=True):
     entries = [line.split() for line in Path(frames_list).read_text().splitlines() if line.strip()]
     problems = []
     for index, entry in enumerate(entries):
@@ -29,8 +29,9 @@ def check(frames_list, flip=False):
         if flip and index == 0:
             frame[len(frame) // 2] ^= 0x01
         data = generate.case(name)
-        if bytes(frame) != zmodel.compress(data):
-            problems.append(f"{Path(path).name} differs from zmodel.compress of {name}")
+        if bytes(frame) != zmodel.compress(data, repeat_tables=repeat_tables):
+            mode = "on" if repeat_tables else "off"
+            problems.append(f"{Path(path).name} differs from zmodel.compress of {name} with repeat-table mode {mode}")
         try:
             if zdec.decompress(bytes(frame)) != data:
                 problems.append(f"{Path(path).name}: zdec gives other bytes than {name}")

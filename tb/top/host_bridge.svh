@@ -83,6 +83,9 @@
   int         next_tag;
   int         object_count;
 
+  // COMPRESSION bit 0 as last written, the mode that objects submitted from now on expect
+  bit         repeat_tables_written = 1'b1;
+
   // What the scenarios read
   int      losses;
   realtime loss_time;
@@ -144,6 +147,7 @@
     HostObject  item;
     ObjectQueue queue;
     item = new(object_count, find_case(case_name), lane);
+    item.repeat_tables = repeat_tables_written;
     object_count++;
     objects.push_back(item);
     queue = lane_waiting[lane];
@@ -843,7 +847,9 @@
 
   // Frame bytes against the model's frame
   function automatic void check_frame(input HostObject item, input int length);
-    int words;
+    int           words;
+    byte unsigned expected[$];
+    string        mode;
     words = item.frame.size() / 4;
     if (length > item.frame.size() || length <= item.frame.size() - 4) begin
       fail($sformatf("%s: END length %0d with %0d words of DATA", item.describe(), length, words));
@@ -855,14 +861,21 @@
     end
     while (item.frame.size() > length) void'(item.frame.pop_back());
     if (item.announced != item.source.data.size()) return;
-    if (length != item.source.frame.size()) begin
-      fail($sformatf("%s: frame of %0d bytes, the model's has %0d", item.describe(), length,
-                     item.source.frame.size()));
+    if (item.repeat_tables) begin
+      expected = item.source.frame;
+      mode = "on";
+    end else begin
+      expected = item.source.frame_off;
+      mode = "off";
     end
-    for (int index = 0; index < length && index < item.source.frame.size(); index++) begin
-      if (item.frame[index] != item.source.frame[index]) begin
-        fail($sformatf("%s: frame byte %0d is 0x%02x, the model's is 0x%02x", item.describe(), index,
-                       item.frame[index], item.source.frame[index]));
+    if (length != expected.size()) begin
+      fail($sformatf("%s: frame of %0d bytes, the model's with repeat-table mode %s has %0d", item.describe(), length,
+                     mode, expected.size()));
+    end
+    for (int index = 0; index < length && index < expected.size(); index++) begin
+      if (item.frame[index] != expected[index]) begin
+        fail($sformatf("%s: frame byte %0d is 0x%02x, the model's with repeat-table mode %s is 0x%02x",
+                       item.describe(), index, item.frame[index], mode, expected[index]));
         break;
       end
     end

@@ -13,7 +13,7 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
-OUT = ROOT / "build" / "top_rate"
+OUT = Path(os.environ.get("TOP_RATE_OUT", ROOT / "build" / "top_rate"))
 
 sys.path.insert(0, str(ROOT / "sw"))
 sys.path.insert(0, str(ROOT / "tests" / "cases"))
@@ -51,8 +51,17 @@ def make_object(kind, size, number):
     return generate.random_bytes(size, seed=seed)
 
 
+def model_key(data):
+    """Frames are kept while the object and the model's sources are unchanged."""
+    hasher = hashlib.sha256(data)
+    for source in sorted((ROOT / "sw" / "zmodel").glob("*.py")):
+        hasher.update(source.read_bytes())
+    return hasher.hexdigest()
+
+
 def write_plan(kind, sizes, path):
-    """One line per object, lane by lane. Objects and model frames are kept while their bytes are unchanged."""
+    """One line per object, lane by lane, with the model's frames in repeat-table mode on, the register's reset
+    value."""
     folder = OUT / "objects"
     folder.mkdir(parents=True, exist_ok=True)
     used = {}
@@ -65,10 +74,13 @@ def write_plan(kind, sizes, path):
             name = f"{kind}_{size}_{number}"
             data_path = folder / f"{name}.bin"
             frame_path = folder / f"{name}.zst"
+            key_path = folder / f"{name}.key"
             data = make_object(kind, size, number)
-            if not data_path.exists() or not frame_path.exists() or data_path.read_bytes() != data:
-                frame_path.write_bytes(zmodel.compress(data))
+            key = model_key(data)
+            if not frame_path.exists() or not key_path.exists() or key_path.read_text().strip() != key:
+                frame_path.write_bytes(zmodel.compress(data, repeat_tables=True))
                 data_path.write_bytes(data)
+                key_path.write_text(key + "\n")
             lines.append(f"{lane} {name} {data_path} {frame_path}")
     path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text("".join(line + "\n" for line in lines))

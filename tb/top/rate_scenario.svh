@@ -298,6 +298,8 @@
     released = $realtime;
     `WAIT_FOR(link_ready(), 300, "the link to come up after the board reset")
     note($sformatf("link up %0.1f us after the board reset", ($realtime - released) / 1000.0));
+    // The lanes code with repeat-table mode at its reset value, which the model's frames assume
+    register_expect(REG_COMPRESSION, 32'h1, "COMPRESSION at reset");
 
     for (int lane = 0; lane < 3; lane++) begin
       open_cycle[lane] = -1;

@@ -14,7 +14,7 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
-OUT = ROOT / "build" / "top"
+OUT = Path(os.environ.get("TOP_OUT", ROOT / "build" / "top"))
 CELLS_ECP5 = ROOT / "syn" / "cells_ecp5.v"
 
 sys.path.insert(0, str(HERE))
@@ -32,6 +32,7 @@ CI = [
     ("reset_core", [], 1500),
     ("reset_ctrl", [], 1500),
     ("reset_link", [], 1500),
+    ("repeat_switch", [], 1500),
 ]
 
 FULL = [
@@ -71,6 +72,9 @@ FULL = [
     ("data_before_grant", [], 1000),
     ("lock_loss_in_start", [], 2000),
     ("slip_in_training", [], 1500),
+    ("repeat_modes", [], 1500),
+    ("repeat_switch", [], 1500),
+    ("repeat_abort", [], 1500),
 ]
 
 # Faults planted in the card model, each with the scenario that must catch it
@@ -85,6 +89,7 @@ CARD_FAULTS = [
     ("no_end_abort", "reset_link"),
     ("status_same_epoch", "reset_link"),
     ("late_retrain", "reset_link"),
+    ("compression_kept", "repeat_modes"),
 ]
 
 TB_SOURCES = ["tb_pkg.sv", "link_serdes.sv", "tb_top.sv"]
@@ -115,7 +120,7 @@ def build(target):
             return None
         design = rtl_sources()
         # The RTL has its own lint stage, so its warnings do not stop the testbench build
-        flags = ["-Wno-fatal"]
+        flags = ["-Wno-fatal", "-DLANE_PROBE"]
     else:
         design = [HERE / "card_model.sv"]
         flags = ["-DCARD_MODEL"]
@@ -174,16 +179,20 @@ def verdict(run, folder, expect_frames=True):
         problems.append(f"exit status {run['status']}")
     if f"PASS {run['name']}" not in lines:
         problems.append("no PASS line")
-    frames = folder / "frames.txt"
     checked = 0
     if not problems and expect_frames:
-        if not frames.exists():
-            problems.append("no frames.txt")
-        else:
-            result = check_frames.check(frames)
-            checked = result["frames"]
+        for name, check in (("frames.txt", check_frames.check), ("frames_off.txt", check_frames_off)):
+            if not (folder / name).exists():
+                problems.append(f"no {name}")
+                continue
+            result = check(folder / name)
+            checked += result["frames"]
             problems += result["problems"]
     return problems, checked
+
+
+def check_frames_off(frames_list):
+    return check_frames.check(frames_list, repeat_tables=False)
 
 
 def run_set(binary, scenarios, jobs, cases, target):
@@ -221,6 +230,20 @@ def decoder_must_fail(frames):
         print(f"caught as expected: a flipped byte in a received frame: {result['problems'][0][:160]}")
         return True
     print("FAIL the frame checker passed a frame with a flipped byte")
+    return False
+
+
+def mode_check_must_fail(frames):
+    """Frames coded with the mode on, given to the check for frames coded with it off."""
+    if not frames.exists():
+        print(f"FAIL no {frames} to check in the other mode")
+        return False
+    result = check_frames_off(frames)
+    if result["frames"] and len(result["problems"]) == result["frames"]:
+        print(f"caught as expected: frames coded with repeat-table mode on, checked as off: {result['problems'][0]}")
+        return True
+    print(f"FAIL the check of frames coded with the mode off passed {result['frames'] - len(result['problems'])} of "
+          f"{result['frames']} frames coded with it on")
     return False
 
 
@@ -313,14 +336,24 @@ def main():
 
     results = run_set(binary, scenarios, args.jobs, cases, target)
     if not args.only:
-        results.append(must_fail(binary, "smoke", ["+flip=text_4k"], "a flipped byte in an expected frame",
-                                 OUT / target / "wrong_expectation", cases, r"FAIL smoke: .*frame byte"))
-        results.append(decoder_must_fail(OUT / target / "smoke" / "frames.txt"))
+        # Wrong expectations and broken cards, each of which must fail with its own message
+        bad = [("smoke", ["+flip=text_4k"], "a flipped byte in an expected frame", "wrong_expectation",
+                r"FAIL smoke: .*frame byte"),
+               ("repeat_switch", ["+swap_modes"], "frames expected in the other repeat-table mode", "wrong_mode",
+                r"FAIL repeat_switch: .*frame byte .* repeat-table mode")]
+        if args.set != "ci":
+            bad.append(("repeat_switch", ["+no_switch"], "the bit never changed in the mode switch case",
+                        "no_switch", r"FAIL repeat_switch: no block of an object in mode on"))
         if target == "model":
-            for fault, name in CARD_FAULTS:
-                results.append(must_fail(binary, name, [f"+card_fault={fault}"], f"card model fault {fault}",
-                                         OUT / target / f"fault_{fault}", cases, rf"FAIL {name}"))
-        else:
+            bad += [(name, [f"+card_fault={fault}"], f"card model fault {fault}", f"fault_{fault}", rf"FAIL {name}")
+                    for fault, name in CARD_FAULTS]
+        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            futures = [pool.submit(must_fail, binary, name, plusargs, label, OUT / target / folder, cases, expected)
+                       for name, plusargs, label, folder, expected in bad]
+            results += [future.result() for future in futures]
+        results.append(decoder_must_fail(OUT / target / "smoke" / "frames.txt"))
+        results.append(mode_check_must_fail(OUT / target / "repeat_switch" / "frames.txt"))
+        if target == "dut":
             results += four_state()
 
     passed = sum(results)

@@ -48,6 +48,7 @@
       item.name = name;
       item.data = read_bytes({case_folder, "/", name, ".bin"});
       item.frame = read_bytes({case_folder, "/", name, ".zst"});
+      item.frame_off = read_bytes({case_folder, "/", name, ".off.zst"});
       cases[name] = item;
     end
     $fclose(handle);
@@ -349,12 +350,14 @@
   endtask
 
   // ctrl reset: a frame right after it with the minimum CS_N high time, registers at their defaults, traffic and
-  // counters carry on, and a lane whose enable was cleared finishes its object
+  // counters carry on, a lane whose enable was cleared finishes its object, and the objects started with
+  // repeat-table mode off are coded with it off to the end
   task automatic scenario_reset_ctrl();
     logic [31:0] value;
     bring_up();
     register_write(REG_SCRATCH, 32'hA5A5F00D);
     register_write(REG_IRQ_ENABLE, 32'h7);
+    compression_write(1'b0);
     submit_lanes("random_8k", "hard_8k", "text_8193", 1'b0);
     `WAIT_FOR(input_reached(2048), 200, "objects half sent")
     register_write(REG_LANE_ENABLE, 32'h6);
@@ -363,6 +366,8 @@
     register_expect(REG_IRQ_ENABLE, 32'h1, "IRQ_ENABLE after the ctrl reset");
     register_expect(REG_SOFT_RESET, 32'h0, "SOFT_RESET after the ctrl reset");
     register_expect(REG_LANE_ENABLE, 32'h7, "LANE_ENABLE after the ctrl reset");
+    register_expect(REG_COMPRESSION, 32'h1, "COMPRESSION after the ctrl reset");
+    repeat_tables_written = 1'b1;
     register_expect(REG_ID, PRODUCT_ID, "ID after the ctrl reset");
     register_read(REG_LINK_STATUS, value);
     if (value[2:0] != 3'b111) fail($sformatf("LINK_STATUS 0x%08x after the ctrl reset", value));
@@ -530,7 +535,12 @@
     register_expect(REG_ID, PRODUCT_ID, "ID after a write");
     register_write(7'h7F, 32'hFFFFFFFF);
     register_expect(7'h7F, 32'h0, "unmapped 0x7F");
-    register_expect(7'h09, 32'h0, "unmapped 0x09");
+    register_expect(7'h0A, 32'h0, "unmapped 0x0A");
+    register_expect(REG_COMPRESSION, 32'h1, "COMPRESSION at reset");
+    register_write(REG_COMPRESSION, 32'hFFFFFFFE);
+    register_expect(REG_COMPRESSION, 32'h0, "COMPRESSION after a write of 0xFFFFFFFE");
+    register_write(REG_COMPRESSION, 32'hFFFFFFFF);
+    register_expect(REG_COMPRESSION, 32'h1, "COMPRESSION after a write of 0xFFFFFFFF");
     register_expect(7'h24, 32'h0, "unmapped 0x24");
     register_read(REG_LINK_STATUS, value);
     if (value[2:0] != 3'b111 || value[15:8] != 8'(host_epoch) || value[31:16] != 16'h0) begin
@@ -1167,6 +1177,7 @@
     register_expect(REG_IRQ_STATUS, 32'h4, "IRQ_STATUS after the first link up");
     register_expect(REG_SOFT_RESET, 32'h0, "SOFT_RESET after power-up");
     register_expect(REG_LANE_ENABLE, 32'h7, "LANE_ENABLE after power-up");
+    register_expect(REG_COMPRESSION, 32'h1, "COMPRESSION after power-up");
     if (sb_irq_n === 1'b0) fail("sb_irq_n asserted after power-up");
     loss_counters_expect("after power-up");
     submit_lanes("text_4k", "logs_4k", "database_4k", 1'b0);
@@ -1364,11 +1375,119 @@
     wait_all_ended(400);
   endtask
 
+  // 9. Repeat-table mode
+
+  // The same objects with the mode on, off, and on again after a ctrl reset
+  task automatic scenario_repeat_modes();
+    bring_up();
+    register_expect(REG_COMPRESSION, 32'h1, "COMPRESSION after the board reset");
+    submit_lanes("repeat_all", "text_16385", "hard_16385", 1'b0);
+    wait_all_ended(400);
+
+    compression_write(1'b0);
+    register_expect(REG_COMPRESSION, 32'h0, "COMPRESSION after a write of 0");
+    submit_lanes("repeat_all", "text_16385", "hard_16385", 1'b0);
+    wait_all_ended(400);
+
+    register_write(REG_SOFT_RESET, 32'h8);
+    register_expect(REG_COMPRESSION, 32'h1, "COMPRESSION after the ctrl reset");
+    repeat_tables_written = 1'b1;
+    submit_lanes("repeat_all", "text_16385", "hard_16385", 1'b0);
+    wait_all_ended(400);
+  endtask
+
+  // Lane 0's back end still coding a later block of one object while its match finder has started the next in
+  // the other mode. Counted by the earlier object's mode, at the end of the table build, where the repeat
+  // decision is taken. The card model counts its own version of the same overlap. The probe reaches into the
+  // RTL's hierarchy, so it is built only on request (LANE_PROBE), and never around a netlist.
+  int repeat_overlaps [2];
+  bit lane_modes_sampled [$];
+
+`ifdef LANE_PROBE
+  always @(posedge dut.lanes[0].compress.clk) begin
+    if (dut.lanes[0].compress.tables_done && !dut.lanes[0].compress.head.first_block &&
+        dut.lanes[0].compress.head.object_id != dut.lanes[0].compress.ring.fill_object &&
+        dut.lanes[0].compress.head.repeat_mode != dut.lanes[0].compress.ring.object_repeat) begin
+      repeat_overlaps[dut.lanes[0].compress.head.repeat_mode]++;
+    end
+    if (dut.lanes[0].compress.accept) lane_modes_sampled.push_back(dut.lanes[0].compress.repeat_tables);
+  end
+`endif
+
+  // The bit changed while lane 0 holds one two-block object in its back end and the next in its match finder,
+  // first from on to off and then back. Each object expects the model's frame in the mode of its own start.
+  task automatic scenario_repeat_switch();
+    HostObject chain [3];
+    string     started = "";
+    bring_up();
+    foreach (chain[index]) begin
+      chain[index] = submit("repeat_all", 0);
+      chain[index].repeat_tables = index != 1;
+    end
+    // +no_switch leaves the bit on, so the overlap checks below must fail
+    if ($test$plusargs("no_switch")) begin
+      chain[1].repeat_tables = 1'b1;
+    end else begin
+      for (int index = 0; index < 2; index++) begin
+        `WAIT_FOR(chain[index].bytes_sent >= 2048, 300, "the object before the switch to start")
+        compression_write(index == 1);
+      end
+    end
+    wait_all_ended(800);
+
+`ifdef CARD_MODEL
+    repeat_overlaps = dut.mode_overlaps;
+    lane_modes_sampled = dut.lane0_modes;
+`else
+`ifndef LANE_PROBE
+    fail("built without the lane probe (LANE_PROBE)");
+`endif
+`endif
+    foreach (lane_modes_sampled[index]) started = {started, lane_modes_sampled[index] ? "1" : "0"};
+    note($sformatf("lane 0 sampled the bit as %s at its object starts", started));
+    note($sformatf("lane 0 blocks coded after the next object started in the other mode: %0d from on, %0d from off",
+                   repeat_overlaps[1], repeat_overlaps[0]));
+    if (started != "101") fail($sformatf("lane 0 sampled the bit as %s at its object starts, expected 101", started));
+    if (repeat_overlaps[1] == 0) fail("no block of an object in mode on was coded after the next one started off");
+    if (repeat_overlaps[0] == 0) fail("no block of an object in mode off was coded after the next one started on");
+  endtask
+
+  // Objects aborted after their first block, each followed by the same object on its lane, whose first block
+  // must not repeat a table that the aborted frame left behind. Lanes 0 and 2 abort by DATA for the queued object
+  // (reason 5) with a later block still in the match finder. Lane 1 aborts by DATA past the length (reason 4) in
+  // the packet of the last byte, when the second 8 KB block has already closed.
+  task automatic scenario_repeat_abort();
+    HostObject item;
+    bring_up();
+    item = submit("repeat_all", 0);
+    item.send_bytes = 12288;
+    item.expect_kind = EXPECT_REASON;
+    item.expect_reason = REASON_FEWER;
+    void'(submit("repeat_all", 0));
+
+    item = submit("text_16385", 1);
+    item.extra_words = 2;
+    item.expect_kind = EXPECT_REASON;
+    item.expect_reason = REASON_MORE;
+    void'(submit("text_16385", 1));
+
+    item = submit("hard_16385", 2);
+    item.send_bytes = 9216;
+    item.expect_kind = EXPECT_REASON;
+    item.expect_reason = REASON_FEWER;
+    void'(submit("hard_16385", 2));
+    wait_all_ended(600);
+  endtask
+
   // Final checks on every object, and the good frames written out for the decoder
   function automatic void final_checks();
     int handle = 0;
+    int handle_off = 0;
     int written = 0;
-    if (frame_folder != "") handle = $fopen({frame_folder, "/frames.txt"}, "w");
+    if (frame_folder != "") begin
+      handle = $fopen({frame_folder, "/frames.txt"}, "w");
+      handle_off = $fopen({frame_folder, "/frames_off.txt"}, "w");
+    end
     foreach (objects[index]) begin
       HostObject item;
       item = objects[index];
@@ -1401,11 +1520,12 @@
         frame_handle = $fopen(path, "wb");
         foreach (item.frame[position]) $fwrite(frame_handle, "%c", item.frame[position]);
         $fclose(frame_handle);
-        $fdisplay(handle, "%s %s", path, item.source.name);
+        $fdisplay(item.repeat_tables ? handle : handle_off, "%s %s", path, item.source.name);
         written++;
       end
     end
     if (handle != 0) $fclose(handle);
+    if (handle_off != 0) $fclose(handle_off);
     note($sformatf("%0d objects, %0d good frames written, %0d losses", objects.size(), written, losses));
   endfunction
 
@@ -1454,6 +1574,9 @@
       "data_before_grant": scenario_data_before_grant();
       "lock_loss_in_start": scenario_lock_loss_in_start();
       "slip_in_training": scenario_slip_in_training();
+      "repeat_modes": scenario_repeat_modes();
+      "repeat_switch": scenario_repeat_switch();
+      "repeat_abort": scenario_repeat_abort();
       default: fail($sformatf("unknown scenario %s", scenario));
     endcase
   endtask
@@ -1477,6 +1600,15 @@
       middle = item.frame.size() / 2;
       item.frame[middle] = item.frame[middle] ^ 8'h01;
       note($sformatf("wrong expectation: byte %0d of the frame of %s flipped", middle, flip));
+    end
+    if ($test$plusargs("swap_modes")) begin
+      foreach (cases[name]) begin
+        byte unsigned frame[$];
+        frame = cases[name].frame;
+        cases[name].frame = cases[name].frame_off;
+        cases[name].frame_off = frame;
+      end
+      note("wrong expectation: the model's frames with repeat-table mode on and off swapped");
     end
     fork
       begin

@@ -57,6 +57,7 @@ package tb_pkg;
   localparam logic [6:0] REG_IRQ_ENABLE  = 7'h06;
   localparam logic [6:0] REG_IRQ_STATUS  = 7'h07;
   localparam logic [6:0] REG_SNAPSHOT    = 7'h08;
+  localparam logic [6:0] REG_COMPRESSION = 7'h09;
   localparam logic [6:0] REG_LANE_BASE   = 7'h10;
   localparam logic [6:0] REG_RX_PACKETS  = 7'h20;
   localparam logic [6:0] REG_RX_ERRORS   = 7'h21;
@@ -80,11 +81,12 @@ package tb_pkg;
     return {kind, sequence_number, tag, lane, 1'b0, flag, count};
   endfunction
 
-  // Test object: its bytes and the frame the model makes of it
+  // Test object: its bytes and the frames the model makes of it with repeat-table mode on and off
   class TestCase;
     string        name;
     byte unsigned data[$];
     byte unsigned frame[$];
+    byte unsigned frame_off[$];
   endclass
 
   typedef enum int {EXPECT_GOOD, EXPECT_ABORT, EXPECT_REASON, EXPECT_NO_END, EXPECT_ANY} expect_e;
@@ -104,6 +106,7 @@ package tb_pkg;
     int           epoch_offset;
     expect_e      expect_kind = EXPECT_GOOD;
     int           expect_reason;
+    bit           repeat_tables = 1'b1;
     bit           hold_data;
     bit           force_open;
     bit           retry_on_loss;

@@ -1,10 +1,11 @@
 # Top-level testbench
 
 The testbench drives `slice_top` from its pins the way the host bridge and the board controller would, as
-`doc/interface.rst` describes them. A host bridge model trains both links bit by bit, sends objects and takes
-frames back, a board controller model works the SPI port and the resets, and every frame is compared byte for byte
-with the model's frame of its object and decoded with `sw/zdec`. It runs in Verilator with the ECP5 models in
-`sim/ecp5`, and a short four-state run in Icarus checks the outputs after reset.
+`doc/interface.rst` describes them. A host bridge model trains both links bit by bit, sends objects and takes frames
+back, a board controller model works the SPI port and the resets, and every frame is compared byte for byte with the
+model's frame of its object, in the repeat-table mode the object was started in, and decoded with `sw/zdec`. It runs
+in Verilator with the ECP5 models in `sim/ecp5`, and a short four-state run in Icarus checks the outputs after
+reset.
 
 ```
 make -C tb/top          # lint, the CI set and the four-state run, about 3 minutes with the build
@@ -12,11 +13,13 @@ make -C tb/top full     # every scenario, about 4 minutes with the build on 3 co
 make -C tb/top model    # every scenario against the card model, and planted card faults
 ```
 
-`run.py` writes the test objects and the model's frames (`prepare.py`), builds once into `build/top/dut`, runs the
-scenarios three at a time and checks each one's frames again in Python (`check_frames.py`). It prints one PASS or
-FAIL line per scenario and a final `N passed, M failed` line, and exits 1 on any failure. A scenario passes only
-with its PASS line from the simulator, exit status 0, no FAIL line and frames that check. `run.py full --only NAME`
-runs chosen scenarios alone. Each run's log is `build/top/dut/NAME/run.log`.
+`run.py` writes the test objects and the model's frames with repeat-table mode on and off (`prepare.py`), builds
+once into `build/top/dut`, runs the scenarios three at a time and checks each one's frames again in Python
+(`check_frames.py` for the frames coded with the mode on, and `run.py` itself for those coded with it off). It
+prints one PASS or FAIL line per scenario and a final `N passed, M failed` line, and exits 1 on any failure. A
+scenario passes only with its PASS line from the simulator, exit status 0, no FAIL line and frames that check.
+`run.py full --only NAME` runs chosen scenarios alone. Each run's log is `build/top/dut/NAME/run.log`. `TOP_OUT`
+moves `build/top` elsewhere.
 
 ## Host bridge model
 
@@ -47,25 +50,37 @@ MISO is 0 outside read data, and holds `sb_board_reset_n` low for 1 us at the st
 | errors_more | Fewer bytes (5), DATA of 17 and of 0 words (6), a disabled lane (7), an OPEN with a wrong epoch (no END), an OPEN for a tag in the frame table (loss, cause 13), a second full grant (loss, cause 14) | |
 | loss | CRC error on the link to the card during input, retrain time, new epoch, every frame in flight ends with abort, the objects sent again | one loss |
 | reset_rx, reset_tx, reset_core | A SOFT_RESET bit in mid-traffic. The loss comes within 200 ns of the 40th SCK edge, the link stays down while the bit is 1, the STATUS gives cause 8, 9 or 10, the frames in the table get END aborts (none after a core reset), and the data pairs stay low during the tx reset | yes |
-| reset_ctrl | SOFT_RESET bit 3 in mid-traffic and a read 100 ns after CS_N rises. The registers are at their reset values, the link stays up, the frames are good and the counters are kept | yes |
+| reset_ctrl | SOFT_RESET bit 3 in mid-traffic and a read 100 ns after CS_N rises. The objects are started with COMPRESSION at 0. The registers are at their reset values (COMPRESSION 1), the link stays up, the frames are good and in mode off, and the counters are kept | yes |
 | reset_link | `sb_link_reset_n` for 1 us while trained. The sideband falls within 0.2 us, the frames get END aborts, the epoch is new and the one full grant is taken | yes |
 | reset_board, pll_lock_loss | A board reset, and the oscillator moved 5% for 2 us, with cause 12 or 11, no END aborts, and FAULT and `sb_irq_n` as documented | |
 | dropout | A 1 us stop of the forwarded clock in mid-traffic, with cause 6 or 2 and the frames in flight aborted | |
-| registers | ID 95 us after reset with a 50 us PLL lock, SCRATCH, a cut write, read-only and unmapped addresses, LINK_STATUS, IRQ bits, counters against the host's counts, a snapshot with rx held in reset, lane enables in an END and a STATUS, `rx_clock_lost` with `sb_irq_n` timing | |
+| registers | ID 95 us after reset with a 50 us PLL lock, SCRATCH, a cut write, read-only and unmapped addresses, COMPRESSION at 1 and only its bit 0 written, LINK_STATUS, IRQ bits, counters against the host's counts, a snapshot with rx held in reset, lane enables in an END and a STATUS, `rx_clock_lost` with `sb_irq_n` timing | |
 | host_reset_status, dropouts_no_packet, loss_end_queued, loss_credit_queued, dropped_open, dropped_data, dropped_end, open_crossing_status, loss_at_training_end, third_object | The cases of the interface document's table "Testbench cases from the model" | |
 | loss_counters | A CRC error (cause 3), `sb_link_reset_n` (7) and soft rx (8) and tx (9) resets, each counted under its own cause in LOSSES, none clearing a packet counter, and no TRAIN counted | |
 | two_losses | A CRC error, then the host's reset pulse while the card retrains: one STATUS with the first cause, the epoch two further on, each loss counted | |
 | w1c_recur | IRQ_STATUS bit 1 cleared by a write whose 40th SCK edge comes at set offsets from the fall of `sb_link_up`: cleared when the fall is well before the write, still set when it comes from the cycle the write acts on | |
 | snapshot_twice | A second SNAPSHOT request while the first waits on rx held in reset is ignored, and a request after done starts a new one | |
 | spi_in_reset | Frames whose CS_N falls while the ctrl domain is in reset (after a board reset, and through a loss of PLL lock) are ignored, and the next frame is taken | |
-| power_up | `sb_board_reset_n` high from the start: no frame is taken before PLL lock, and the link trains with epoch 0 and cause 0 | |
+| power_up | `sb_board_reset_n` high from the start: no frame is taken before PLL lock, the link trains with epoch 0 and cause 0, and COMPRESSION reads 1 | |
 | slip | The host's stream slips by one, two and three bits against its clock: each slip is a loss of word alignment (cause 5) within 0.2 us | |
 | overrun | DATA to lane 0 past its credits, faster than the lane drains: counted in PROTOCOL_ERRORS, loss with cause 15 | |
 | train_after_numbered, data_before_grant | A TRAIN among numbered packets is a framing error; DATA ahead of the card's grant is dropped with no FIFO entry and no credit | |
+| repeat_modes | The same three objects of two blocks or more (`repeat_all`, `text_16385`, `hard_16385`) with COMPRESSION at 1 after the board reset, at 0 after a write, and at 1 again after a ctrl reset, each frame equal to the model's in that mode | |
+| repeat_switch | Three `repeat_all` objects on lane 0, with COMPRESSION written to 0 while the first is in the lane and to 1 while the second is. Frames in modes on, off and on, the bit sampled as 1, 0, 1 at the object starts, and a later block of the first and of the second object coded while the next one was already started in the other mode | yes |
+| repeat_abort | Objects aborted after their first block, each followed by the same object on its lane, whose first block must not repeat a table of the aborted frame: DATA for the queued object with the second block in the match finder (reason 5, `repeat_all` on lane 0, `hard_16385` on lane 2), and DATA past the length in the packet of the last byte of `text_16385`, with its second 8 KB block already closed (reason 4, lane 1) | |
 | lock_loss_in_start, slip_in_training | PLL lock lost during the transmit clock start of an earlier loss (first cause kept, epoch two further on); a TRAIN pattern that slips every 200 ns for 8 us (training restarts, link up within 100 us of the last slip) | |
 
 Scenarios with a loss send the objects in flight again and expect them good. The case "Each reset alone" of that
 table is covered by the reset scenarios.
+
+The pins do not show when a lane starts an object or which block its back end codes, so repeat_switch watches
+lane 0 through its hierarchy. At every object start it records the bit the lane samples, and at the end of every
+table build it counts a block that is not the first of its frame, whose object differs from the one in the match
+finder and whose mode differs from that object's. The scenario fails unless both directions were counted at least
+once. Against the card model the same figures come from the model's own object starts and its objects still
+being coded. The probe is compiled only with the define `LANE_PROBE`, which `run.py` gives its RTL build, because
+`tb/netlist` builds the same testbench around a netlist that has no such hierarchy. A build without it fails
+repeat_switch.
 
 ## Checks
 
@@ -97,8 +112,9 @@ values can spread differently from the RTL's.
 
 `card_model.sv` is a behavioural stand-in for `slice_top`, written from the interface document to bring the
 testbench up before the RTL existed. It keeps the protocol, the slots and the frame table with coarse timing, and
-returns the model's frame of each object it recognises by its bytes. `make model` runs every scenario against it
-and then ten copies with one rule broken each (`+card_fault=NAME`), all of which must fail.
+returns the model's frame of each object it recognises by its bytes, in the mode that COMPRESSION held when its lane
+started the object. `make model` runs every scenario against it and then eleven copies with one rule broken each
+(`+card_fault=NAME`), all of which must fail.
 
 ## Checks seen to fail
 
@@ -106,8 +122,11 @@ and then ten copies with one rule broken each (`+card_fault=NAME`), all of which
 |---|---|---|
 | One byte of an expected frame flipped (`+flip=text_4k`) | the frame compare | `make`, every run |
 | One byte of a received frame flipped | `check_frames.py` | `make`, every run |
+| The model's frames with repeat-table mode on and off swapped (`+swap_modes` on repeat_switch) | the frame compare | `make`, every run |
+| COMPRESSION never written in repeat_switch (`+no_switch`) | the overlap counts of the lane probe | `make full` and `make model` |
+| Frames of repeat_switch coded with the mode on, given to the check for frames coded with it off | `run.py` | `make`, every run |
 | No board reset, on a netlist with the flip-flops' power-up values removed | unknown `sb_irq_n` in the four-state run | `make`, every run |
-| Card faults: a flipped frame byte, END length one too long, an END sent twice, a full grant of 11, no keepalive, a skipped sequence number, a good END after a loss, no END aborts after a loss, a repeated epoch, retraining in 120 us | frame compare, length check, exactly-one-end check, grant check, idle-run check, sequence check, loss checks, epoch check, retrain time | `make model` |
+| Card faults: a flipped frame byte, END length one too long, an END sent twice, a full grant of 11, no keepalive, a skipped sequence number, a good END after a loss, no END aborts after a loss, a repeated epoch, retraining in 120 us, COMPRESSION kept through a ctrl reset | frame compare, length check, exactly-one-end check, grant check, idle-run check, sequence check, loss checks, epoch check, retrain time, register check | `make model` |
 | Host model errors while it was brought up: a CRC over a cut TRAIN, a dropout that cut a packet, RX_PACKETS outside a window that missed a keepalive | CRC, sequence and counter checks | by hand |
 
 ## Results
@@ -126,7 +145,7 @@ From `make -C tb/top full` on the working tree of the slice.
 
 ## Not covered
 
-- Objects above 8,193 bytes. Rates through the pins are measured by the rate run above, the golden image by
+- Objects above 16,385 bytes. Rates through the pins are measured by the rate run above, the golden image by
   `tb/golden`, and line coverage by `scripts/coverage.py`.
 - The W1C rule in the very cycle its event recurs, which the pins cannot place exactly; `tb/registers` checks it.
 - The host's receiver uses a fixed sampling point and has no skew or jitter on the transmit pairs.
@@ -142,9 +161,10 @@ after 100 to 400 ns, as in the scenarios, so everything between the pins and the
 deserializers, the receive and transmit FIFOs and their clock crossings, the dispatcher, the merger and the
 keepalives.
 
-`rate_pins.py` writes the objects and their model frames into `build/top_rate/objects`, builds into
-`build/top_rate/build` and runs the hard and the random plan side by side. Each lane takes these sizes in turn, lane
-n starting at entry n, which is 262,151 bytes per lane and keeps the lanes' object boundaries apart.
+`rate_pins.py` writes the objects and their model frames (repeat-table mode on, which the bench checks COMPRESSION
+to be at after the board reset) into `build/top_rate/objects`, builds into `build/top_rate/build` and runs the hard
+and the random plan side by side. Each lane takes these sizes in turn, lane n starting at entry n, which is 262,151
+bytes per lane and keeps the lanes' object boundaries apart.
 
 | Entry | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 |
 |---|---|---|---|---|---|---|---|---|
@@ -168,10 +188,11 @@ seed. The bench prints one `RATE` line per object, per lane, per link direction 
 
 A run passes only with exit status 0, a PASS line and no FAIL line from the simulator, every object, lane and pin
 rate at 0.889 or above (recomputed in Python from the printed counts), every frame equal to the model's frame and
-decoded by `sw/zdec`, every `RATE` line parsed with all its fields, no link word outside a packet that is not an idle
-word, no END abort, loss or match finder fault, the core clock within 0.1 MHz of 75 MHz, and the LANEn counters and
-LINK_LOSSES read through the register port equal to what the host counted. The results table goes to
-`build/top_rate/summary.md` with the commit and a SHA-256 of the RTL sources.
+decoded by `sw/zdec`, every `RATE` line parsed with all its fields, no link word outside a packet that is not an
+idle word, no END abort, loss or match finder fault, the core clock within 0.1 MHz of 75 MHz, and the LANEn counters
+and LINK_LOSSES read through the register port equal to what the host counted. The results table goes to
+`build/top_rate/summary.md` with the commit and a SHA-256 of the RTL sources. `TOP_RATE_OUT` moves `build/top_rate`
+elsewhere.
 
 After the two plans the script runs a shorter plan (65,536 and 8,193 random bytes per lane) on good input, which
 must pass, and on bad input, where each case must fail with its own message.
@@ -183,5 +204,5 @@ must pass, and on bad input, where each case must fail with its own message.
 | One byte of a received frame flipped | the frame check in `rate_pins.py` |
 | An object rate edited to 0.8800, a field removed from an object line, the link line to the host removed | the result parser |
 
-The scenarios above stop at 8,193 bytes. The rate run takes objects up to 64 KB but no 1 MB object, and it has no
+The scenarios above stop at 16,385 bytes. The rate run takes objects up to 64 KB but no 1 MB object, and it has no
 loss, reset or host stall in it.

@@ -473,13 +473,17 @@ Coding a repeated code
 
 A repeated code has 3 in its field of the modes byte and writes no description. The encoder runs it on the held
 table: its initial state is the lowest cell of the last sequence's symbol in the held table, and its final state is
-written in the held log's bits. The table builder skips that code's spread and state table, because the encoder's
-tables still hold it. The raw-or-compressed decision then compares the block's size as coded, exactly as before.
+written in the held log's bits. The table builder leaves that code's state and symbol tables unwritten, because the
+encoder's tables still hold it. The raw-or-compressed decision then compares the block's size as coded, exactly as
+before.
 
-The decision needs one pass over the symbols, which gives the description's length and both costs with the three
-codes side by side, each on its own multiplier. It runs after the normalization and before the spread. Since a
-repeated code skips its spread and state table, a repeat only shortens the back end, and the slowest block is one
-whose repeat is rejected. The rate budget books the pass as a line of its own.
+The decision is one pass over the symbols beside the spread, with the three codes side by side. It forms the
+description's length and the difference new cost minus held cost directly, one product per symbol on a shared
+multiplier, and the code repeats when the difference is not negative. The held table is kept per code as each
+symbol's cost (L << 4) - log2(n), since the decision needs nothing else, in distributed RAM. Every code is still
+spread into the scratch RAM while its decision runs, and only the state-table writes wait for the decision, so a
+repeat never lengthens the back end and the slowest block is one whose repeat is rejected. The rate budget below
+books the pass as a line of its own.
 
 Control
 ~~~~~~~
@@ -530,41 +534,74 @@ The back end works on one block at a time while the match finder fills the next,
 the time the next block takes to fill. The shortest fill of a full block is 1,024 sequences of literal length 0 and
 match length 4, which is 4,096 bytes and therefore 4,096 cycles. We call it the hard block.
 
-.. table:: Back-end cycles for the hard block
+The table below gives the back end's steps as the rate harness (``tb/rate``, ``make rate-full``) measured them with
+three lanes running at once, for three blocks of 1,024 sequences. The hard block builds only its offset table (256
+cells), because its literal and match lengths are RLE. The recoded hard block follows a raw block that moved the
+speculative history. The worst block of repeat-table mode is a recoded block of 1,023 matches of length 4 and one
+of 5, whose match-length code needs a table of 512 cells and whose repeat is rejected because a symbol is missing
+from the held table. It follows a raw block that had repeated all three codes.
 
-   ==============================================================  ============
-   Step                                                            Core cycles
-   ==============================================================  ============
-   Histograms                                                      0, counted during fill
-   Offset recode pass, only after a raw block changed the history  1,040
-   Normalization, three tables in parallel                         98
-   Table descriptions, spread and state tables                     393
-   Backward encode, one sequence per cycle                         1,045
-   Emission of about 3 KB at 4 bytes per cycle                     800
-   Total                                                           3,376 of 4,096
-   ==============================================================  ============
+.. table:: Back-end cycles for blocks of 1,024 sequences
 
-The normalization, table and encode figures are measured on the hard block in the unit testbenches of the table
-builder and the encoder. Recode and emission are budgets. The hard block sends literal and match lengths in RLE
-mode, so only the offset table is built. Normalization takes 85 cycles plus one per symbol read, at most 138. The
-table step takes S / 2 + S + 8 cycles (the spread at two cells a cycle, then the state table of up to 1,024 entries
-on both ports) plus a few stalls, 776 to 807 cycles for S = 512.
+   ====================================================  ==============  ============  ========================
+   Step                                                  Hard block      Recoded hard  Worst block, repeat mode
+   ====================================================  ==============  ============  ========================
+   Histograms                                            0               0             0, counted during fill
+   Offset recode pass, one sequence per cycle            0               1,030         1,030
+   Normalization, descriptions, spread and state tables  494 to 496      494           878
+   Repeat decision, beside the spread                    0               0             0 added
+   Backward encode, one sequence per cycle               1,047           1,047         1,047
+   Back end before emission                              1,541 to 1,543  2,571         2,955
+   Fill of the block                                     4,096           4,097         4,098
+   ====================================================  ==============  ============  ========================
 
-A block whose three codes all need tables of 512 cells is not a hard block, because varied literal and match
-lengths take more input. For example, 1,024 sequences with match lengths alternating 4 and 5 fill in 4,608 cycles,
-against a back end of 1,040 + 138 + 807 + 1,045 + 800 = 3,830. Emission at 4 bytes per cycle assumes the lane's output FIFO has room. With all three lanes emitting at
-once the merger gives each lane 4 / 3 bytes per cycle, so a 2 KB output FIFO fills after 2,048 / (4 - 4/3) = 768
-cycles, by which time 3,072 bytes have left the back end. A hard block's output therefore leaves at full speed even
+The worst block takes 878 cycles for its tables with the mode on and the repeat rejected for a missing symbol, with
+the repeat rejected by cost, and with the mode off, so the decision pass adds nothing there. A run of the table
+builder alone with a scratch testbench, which is not kept, gave 49 to 55 cycles for the pass itself. It can outlast
+the spread only when many symbols meet a small table (about 140 cycles against a 128-cycle spread at nbSeq = 200 in
+that run), and such a block fills in at least 800 cycles. The table step takes S / 2 + S + 8 cycles (the spread at
+two cells a cycle, then the state table of up to 1,024 entries on both ports) plus a few stalls. Emission of a block of about 1.5 KB took 364 to 369 cycles.
+
+The back end handles one block at a time, so a block also waits for the emission of the block before it. With all
+three lanes emitting 8 KB raw blocks at once the merger gives each lane 4 / 3 bytes per cycle, so a raw block takes
+at least 768 + 5,120 / (4/3) = 4,608 cycles to leave, while the block behind it closes about 4,097 cycles after it.
+That block therefore waits W cycles before its back end begins, and its encode ends W + B cycles after its close,
+against the fill F of the block after it.
+
+.. table:: Wait behind three lanes' raw emission, lanes in step
+
+   ==========================================  ============  ==========================
+   Figure, in cycles                           Recoded hard  Worst block, repeat mode
+   ==========================================  ============  ==========================
+   Wait W behind the raw block                 1,614         1,975
+   Back end B                                  2,571         2,955
+   Close to encoded, W + B                     4,185         4,930
+   Fill F of the next block                    4,096         short last block
+   Over the fill, W + B - F                    89            none
+   Match finder stall, largest lane            51            0
+   Lowest object rate                          0.998         1.000
+   ==========================================  ============  ==========================
+
+An overrun is first absorbed by the match finder's sequence FIFO, which keeps its room for about 48 cycles of
+four-byte matches (12 of its 16 entries), and the rest stalls the match finder once. The wait arises only after a
+raw block, and a raw block takes 8 KB of input. The raw block of the worst pair left in W + 4,098 = 6,073 cycles, so
+the pair gives 12,290 input bytes against 6,073 + 2,955 + 369 = 9,397 back-end cycles. Over a whole object the back end therefore keeps up, and a
+stall is a single one after such a pair. With the lanes staggered by a third of a block or of an object the wait
+fell to 3 to 339 cycles and no lane stalled.
+
+Emission at 4 bytes per cycle assumes the lane's output FIFO has room. With all three lanes emitting at once the
+merger gives each lane 4 / 3 bytes per cycle, so a 2 KB output FIFO fills after 2,048 / (4 - 4/3) = 768 cycles, by
+which time 3,072 bytes have left the back end. A compressed hard block's output therefore leaves at full speed even
 under contention.
 
 Random data has no matches, so every block is 8 KB and goes raw at once. Its emission is 8,192 bytes, which takes 768
 cycles at full speed and then 5,120 / (4/3) = 3,840 cycles at the shared rate, 4,608 in all against a fill of 8,192.
 The rate harness measured up to 5,637 cycles for it with three lanes emitting at once, which still fits.
 
-The rate harness (``tb/rate``, record in ``runs/2026-12-20-rate.md``) runs the core-side logic with three real lanes
-and measured 1.000 input bytes per core cycle on every object of every set above, hard and random, and 0.994 over
-whole runs with the gap of 26 to 27 cycles between objects. The hard block's back end took 1,914 cycles in the lane
-testbench.
+The rate harness runs the core-side logic with three real lanes. With repeat-table mode on it measured 1.000 input
+bytes per core cycle on every object of every set above, hard and random, except the recoded hard block in step at
+0.998, and 0.994 to 1.000 over whole runs with the gap of 26 to 27 cycles between objects
+(``runs/2026-12-21-rate-repeat.md``).
 
 For a block that is not full, the spread shrinks with the table (S <= max(32, 2 nbSeq)), and a block with a single
 sequence sends all three codes in RLE mode with no tables at all. A short last block of an object is absorbed by the

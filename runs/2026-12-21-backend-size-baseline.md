@@ -22,3 +22,24 @@ too. The encoder's seven block RAMs are its three state tables and four bitstrea
 The figures are kept in `runs/2026-12-21-backend-size-baseline.json`, and
 `python3 scripts/backend_size.py --out build/backend_size/now --baseline runs/2026-12-21-backend-size-baseline.json`
 measures the current RTL against them and fails above the limits.
+
+## With repeat-table mode
+
+The same command on commit 3303fcb, whose table builder has the repeat decision and the held records (the
+encoder is unchanged):
+
+| Unit | LUT sites | LUT4 | CCU2C | DPR16X4 | Flip-flops | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| table builder | 3,722 | 2,624 | 279 | 90 | 2,086 | 1 | 3 |
+| encoder | 2,441 | 1,911 | 103 | 54 | 1,624 | 7 | 0 |
+| total | 6,163 | 4,535 | 382 | 144 | 3,710 | 8 | 3 |
+
+```
+lut_sites: 5699 -> 6163, +464 (+8.1%, limit +10%)
+TRELLIS_FF: 3581 -> 3710, +129 (+3.6%, limit +10%)
+LUT sites added against 520: 464
+```
+
+The mode adds 464 LUT sites (8.1% of the baseline, and 464 of the 520 LUTs that a tenth of the requirements'
+5,200 allows) and 129 flip-flops (3.6%), with no block RAM or multiplier. Eighteen of the new distributed RAMs
+hold the held tables' per-symbol costs.

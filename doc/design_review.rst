@@ -192,3 +192,47 @@ Second reading
        apart from the slots.
      - Rate derivation in the specification. Rate run with 8 KB and 4 KB objects in turn, hard and random: 1.000
        input bytes per core cycle on every object, also with the host answering after 2 us.
+
+Repeat-table mode
+-----------------
+
+The architecture's one change after release 1.0, repeat-table mode, was reviewed in the same way before its RTL was
+written, from the requirements and the plan's section on the mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 26 26
+
+   * - Ref
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - RT-1
+     - critical
+     - With the mode bit and the start-of-frame clear taken when the lane starts an object, a frame whose last
+       blocks are still ahead of the back end is coded in the next object's mode, and a cleared record lets that
+       frame's last block set a table which the next frame's first block then repeats.
+     - The match finder writes the bit sampled at object start and a first-block flag into every block
+       descriptor. The back end takes the mode from the descriptor and clears the records when it takes a first
+       block, with or without sequences.
+     - Lane testbench ``switch`` run: the bit changed from on to off and from off to on while one or two blocks of
+       the object before were still ahead of the back end (checked at each start), and two aborted objects each
+       followed by an object in mode on; every frame equal to the model's in its own mode. Top-level scenarios
+       ``repeat_switch`` (in CI), ``repeat_modes`` and ``repeat_abort``. Table builder testbench: a frame start
+       clearing the records after a frame whose last block held tables.
+   * - RT-2
+     - major
+     - The budget gave 600 cycles for the spread and state table where 776 to 807 were measured, and a serial
+       decision pass on shared multipliers could push a recoded block with a 512-cell table past its fill.
+     - The decision runs beside the spread in one pass, and only the state-table writes wait for it. The
+       specification's rate budget is derived again from measured figures with the decision as its own line.
+     - Rate harness ``repeat`` and ``repeat_cost`` sets in step and staggered: the worst block took 2,955 back-end
+       cycles against its 4,098-cycle fill, the same as with the mode off, and every object ran at 1.000
+       (``runs/2026-12-21-rate-repeat.md``).
+   * - RT-3
+     - minor
+     - Counting yosys cells hides distributed RAM, which takes about six LUT sites per 16 x 4 RAM.
+     - Size counted in LUT sites on the two units alone, against the release 1.0 baseline and against 520 LUTs.
+     - ``scripts/backend_size.py`` on the release 1.0 RTL and on the mode's RTL: 5,699 to 6,163 LUT sites (+8.1%),
+       3,581 to 3,710 flip-flops, no RAM or multiplier added (``runs/2026-12-21-backend-size-baseline.md``).

@@ -1298,8 +1298,8 @@ writes. A W1C bit clears when 1 is written to it. Addresses not listed read 0 an
    =========  ===============  ========  ==========  ===================================================================
    Address    Name             Access    Reset       Fields
    =========  ===============  ========  ==========  ===================================================================
-   0x00       ID               RO        0x5A530010  31:16 0x5A53. 15 image, 0 product and 1 golden. 14:8 zero.
-                                                     7:4 major version, 3:0 minor version (1.0).
+   0x00       ID               RO        0x5A530011  31:16 0x5A53. 15 image, 0 product and 1 golden. 14:8 zero.
+                                                     7:4 major version, 3:0 minor version (1.1).
    0x01       SCRATCH          RW        0x00000000  31:0 free for the controller.
    0x02       SOFT_RESET       RW        0x00000000  0 rx, 1 tx, 2 core: the domain is held in reset while the bit is 1.
                                                      3 ctrl: writing 1 resets the ctrl domain, reads 0.
@@ -1329,7 +1329,7 @@ writes. A W1C bit clears when 1 is written to it. Addresses not listed read 0 an
 Identity
 ~~~~~~~~
 
-ID reads 0x5A530010 in the product image, which is version 1.0. The golden image reads 0x5A538010. The golden image
+ID reads 0x5A530011 in the product image, which is version 1.1. The golden image reads 0x5A538010, version 1.0. The golden image
 answers ID and SCRATCH with the same frame and timing, and every other address reads 0 and ignores writes there. It
 holds the link in reset, so ``sb_rx_trained`` and ``sb_link_up`` stay low, ``sb_irq_n`` stays released and the
 transmit pairs sit at 0 with no forwarded clock.
@@ -1434,7 +1434,7 @@ When requests meet
                                                                  flight end as the link sections describe, and the link stays down until the bit is written 0.
    Soft reset of ctrl written while traffic flows                Registers return to their reset values after CS_N rises, and a frame that follows with the minimum
                                                                  CS_N high time is accepted. Traffic and counters carry on. SOFT_RESET clears too, which releases
-                                                                 any domain it held, and LANE_ENABLE returns to 0x7.
+                                                                 any domain it held, LANE_ENABLE returns to 0x7 and COMPRESSION to 0x1.
    Snapshot request while a counter increments                   The copy is taken at one clock edge of the counting domain. An event counted at that edge shows in
                                                                  the next snapshot, so no event is lost or counted twice.
    Snapshot request while one is in progress                     Ignored, also in the ctrl cycle in which done is set. Request reads 1 from the write until done. A

@@ -52,7 +52,7 @@ module registers #(
   input  logic [31:0]      tx_packets
 );
 
-  localparam logic [31:0] ID = GOLDEN ? 32'h5A53_8010 : 32'h5A53_0010;
+  localparam logic [31:0] ID = GOLDEN ? 32'h5A53_8010 : 32'h5A53_0011;
 
   localparam logic [6:0] ADDRESS_ID          = 7'h00;
   localparam logic [6:0] ADDRESS_SCRATCH     = 7'h01;

@@ -48,7 +48,7 @@ module tb_golden_xcheck;
   // the product's ID
   initial begin
     logic [31:0] id, scratch, expected;
-    expected = $test$plusargs("wrong_id") ? 32'h5A530010 : 32'h5A538010;
+    expected = $test$plusargs("wrong_id") ? 32'h5A530011 : 32'h5A538010;
     if ($test$plusargs("float_sck")) spi_sck = 1'bx;
     if ($test$plusargs("no_board_reset")) begin
       sb_board_reset_n = 1'b1;

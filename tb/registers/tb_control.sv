@@ -339,7 +339,7 @@ module tb_control;
   // Expected reset map
   function automatic logic [31:0] reset_value(input logic [6:0] address);
     case (address)
-      7'h00: return wrong_expectation ? 32'h5A53_0011 : 32'h5A53_0010;
+      7'h00: return wrong_expectation ? 32'h5A53_0012 : 32'h5A53_0011;
       7'h03: return 32'h7;
       7'h06: return 32'h1;
       7'h09: return 32'h1;
@@ -562,7 +562,7 @@ module tb_control;
     #1000 sb_link_reset_n = 1'b1;
     wait_ctrl_running();
     started = 1'b1;
-    expect_register(7'h00, 32'h5A53_0010, "ID right after reset");
+    expect_register(7'h00, 32'h5A53_0011, "ID right after reset");
     clocks.pll.lock_time = 5000.0;
 
     // Every address reads its reset value, with junk in the turnaround byte. The link has come
@@ -870,7 +870,7 @@ module tb_control;
     wait (reset_ctrl === 1'b0);
     @(posedge clk_ctrl);
     read_register(7'h00, data);
-    check(data == 32'h5A53_0010, "read starting in the first cycle after the ctrl reset");
+    check(data == 32'h5A53_0011, "read starting in the first cycle after the ctrl reset");
 
     // CS_N held low through a ctrl reset: a whole read of ID after the reset is still ignored
     spi_cs_n = 1'b0;

@@ -64,7 +64,7 @@ package tb_pkg;
   localparam logic [6:0] REG_TX_PACKETS  = 7'h22;
   localparam logic [6:0] REG_LINK_LOSSES = 7'h23;
 
-  localparam logic [31:0] PRODUCT_ID = 32'h5A530010;
+  localparam logic [31:0] PRODUCT_ID = 32'h5A530011;
 
   // CRC-32/MPEG-2, one word from bit 31 down
   function automatic logic [31:0] crc_word(input logic [31:0] crc, input logic [31:0] word);

@@ -61,7 +61,7 @@ module tb_xcheck;
     sb_board_reset_n = 1'b1;
     #(run_ns - 6000.0);
     read_id(id);
-    if (id !== 32'h5A530010) begin
+    if (id !== 32'h5A530011) begin
       failures = failures + 1;
       $display("FAIL xcheck: ID reads %h", id);
     end

@@ -56,12 +56,6 @@
                                            expected));
   endtask
 
-  // Repeat-table mode for the objects submitted from now on
-  task automatic compression_write(input bit on);
-    register_write(REG_COMPRESSION, {31'h0, on});
-    repeat_tables_written = on;
-  endtask
-
   // Counter snapshot. The copy is taken within 16 ctrl cycles of the write, so the link counts 400 ns after it
   // bound what was copied.
   int snapshot_numbered;

@@ -1,5 +1,11 @@
 // Test objects, bring-up, the scenarios and the final checks
 
+  // Repeat-table mode for the objects submitted from now on
+  task automatic compression_write(input bit on);
+    register_write(REG_COMPRESSION, {31'h0, on});
+    repeat_tables_written = on;
+  endtask
+
   TestCase cases [string];
   string   case_folder = "";
   string   frame_folder = "";

@@ -76,10 +76,16 @@ module supervisor #(
   localparam logic [3:0] CAUSE_BOARD_RESET   = 4'd12;
 
   // Board reset
-  reset_sync osc_reset_sync (
+  // The sideband flops in the top bank's I/O cells get a last stage of their own, so that the
+  // supervisor's copy stays beside the logic it resets.
+  logic reset_pins;
+
+  reset_sync_copies #(
+    .COPIES(2)
+  ) osc_reset_sync (
     .clk(clk_osc),
     .reset_in(!sb_board_reset_n),
-    .reset_out(reset_osc)
+    .reset_out({reset_pins, reset_osc})
   );
 
   // Inputs into the oscillator domain
@@ -105,14 +111,14 @@ module supervisor #(
   // cell, so that no fabric wire from the pad counts against the Sideband section's 100 ns.
   (* syn_useioff *) logic link_reset_n_pin;
 
+  always_ff @(posedge clk_osc or posedge reset_pins) begin
+    if (reset_pins) link_reset_n_pin <= 1'b0;
+    else            link_reset_n_pin <= sb_link_reset_n;
+  end
+
   always_ff @(posedge clk_osc or posedge reset_osc) begin
-    if (reset_osc) begin
-      link_reset_n_pin  <= 1'b0;
-      link_reset_n_sync <= 1'b0;
-    end else begin
-      link_reset_n_pin  <= sb_link_reset_n;
-      link_reset_n_sync <= link_reset_n_pin;
-    end
+    if (reset_osc) link_reset_n_sync <= 1'b0;
+    else           link_reset_n_sync <= link_reset_n_pin;
   end
 
   cdc_sync #(
@@ -564,16 +570,19 @@ module supervisor #(
   (* syn_useioff *) logic rx_trained_pin;
   (* syn_useioff *) logic link_up_pin;
 
-  always_ff @(posedge clk_osc or posedge reset_osc) begin
-    if (reset_osc) begin
+  always_ff @(posedge clk_osc or posedge reset_pins) begin
+    if (reset_pins) begin
       rx_trained_pin <= 1'b0;
       link_up_pin    <= 1'b0;
-      sb_irq_n       <= 1'b1;
     end else begin
       rx_trained_pin <= rx_trained_sync && !link_loss && !link_reset_asserted;
       link_up_pin    <= link_up_sync && !link_loss && !link_reset_asserted;
-      sb_irq_n       <= !((fault != '0 && irq_fault_enable_sync) || irq_link_sync);
     end
+  end
+
+  always_ff @(posedge clk_osc or posedge reset_osc) begin
+    if (reset_osc) sb_irq_n <= 1'b1;
+    else           sb_irq_n <= !((fault != '0 && irq_fault_enable_sync) || irq_link_sync);
   end
 
   assign sb_rx_trained = rx_trained_pin;
@@ -581,11 +590,20 @@ module supervisor #(
 
   // Loss counters, cleared by the board reset alone. A board reset is not counted, because
   // it clears the counts, and configuration is no loss, so causes 0 and 12 keep no count.
-  logic loss_counted;
-  logic rx_error_cause;
+  // A loss is counted a cycle after it is declared, from flops, which keeps the loss decode
+  // out of the counters' enables.
+  logic       loss_counted;
+  logic [3:0] counted_cause;
+  logic       rx_error_cause;
 
-  assign loss_counted   = loss_event && !board_event;
-  assign rx_error_cause = loss_cause >= 4'd3 && loss_cause <= 4'd6;
+  always_ff @(posedge clk_osc or posedge reset_osc) begin
+    if (reset_osc) loss_counted <= 1'b0;
+    else           loss_counted <= loss_event && !board_event;
+  end
+
+  always_ff @(posedge clk_osc) counted_cause <= loss_cause;
+
+  assign rx_error_cause = counted_cause >= 4'd3 && counted_cause <= 4'd6;
 
   always_ff @(posedge clk_osc or posedge reset_osc) begin
     if (reset_osc) begin
@@ -604,7 +622,7 @@ module supervisor #(
       always_ff @(posedge clk_osc or posedge reset_osc) begin
         if (reset_osc) begin
           cause_losses[index] <= '0;
-        end else if (loss_counted && loss_cause == 4'(index)) begin
+        end else if (loss_counted && counted_cause == 4'(index)) begin
           cause_losses[index] <= cause_losses[index] + 1'b1;
         end
       end

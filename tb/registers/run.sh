@@ -69,8 +69,9 @@ done
 rm -rf "$out/no_initial.rtl"
 mkdir -p "$out/no_initial.rtl"
 cp -r "$root/rtl/common" "$root/rtl/top" "$out/no_initial.rtl/"
-sed -i 's/logic hold_meta = 1.b1;/logic hold_meta;/; s/logic hold_sync = 1.b1;/logic hold_sync;/' "$out/no_initial.rtl/common/reset_sync.sv"
-if grep -q "logic hold_.* = " "$out/no_initial.rtl/common/reset_sync.sv"; then
+sed -i 's/logic hold_meta = 1.b1;/logic hold_meta;/; s/logic hold_sync = 1.b1;/logic hold_sync;/' \
+  "$out/no_initial.rtl/common/reset_sync.sv" "$out/no_initial.rtl/common/reset_sync_copies.sv"
+if grep -q "logic hold_.* = " "$out/no_initial.rtl/common/reset_sync.sv" "$out/no_initial.rtl/common/reset_sync_copies.sv"; then
   echo "FAIL: could not remove the initial values from the copy of reset_sync.sv"
   exit 1
 fi

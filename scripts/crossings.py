@@ -526,20 +526,34 @@ def driven(design, bit):
     return driver is not None and not driver[0].startswith("$PACKER_")
 
 
-def classify(crossings, parts):
+def classify(crossings, parts, design):
     """Attach each crossing to the synchronizer part that expects it, or leave it unexpected."""
     for crossing in crossings:
         crossing["part"] = None
         for capture_pattern, pins, launch_pattern, kind, owner in parts:
             if pins is not None and crossing["port"] not in pins:
                 continue
-            if not matches(crossing["cell"], capture_pattern):
+            if not matches(crossing["cell"], capture_pattern) and not second_stage(design, crossing["cell"], kind,
+                                                                                  capture_pattern):
                 continue
             if not all(matches(launch, launch_pattern) for launch, _ in crossing["launches"]):
                 continue
             crossing["part"] = (kind, owner)
             break
     return crossings
+
+
+def second_stage(design, cell, kind, capture_pattern):
+    """A reset synchronizer's second flop, which synthesis may name after another net on its output, is known by
+    the first flop's net on its data input."""
+    if kind != "reset" or not capture_pattern.endswith(".*hold_*") or design.type(cell) != "TRELLIS_FF":
+        return False
+    first = capture_pattern[:-len(".*hold_*")] + ".hold_meta"
+    for port in ("M", "DI"):
+        bit = design.net(cell, port)
+        if bit is not None and design.net_name(bit) == first:
+            return True
+    return False
 
 
 def groups(crossings, design):
@@ -625,7 +639,7 @@ def run(arguments):
     delays = cell_delays(speed, arguments.timing_db)
     routes = load_delays(arguments.delays) if arguments.delays else route_delays(arguments.routed, arguments.cache)
     periods = {}
-    crossings = classify(analyse(design, routes, delays, constraints, periods), expected_parts())
+    crossings = classify(analyse(design, routes, delays, constraints, periods), expected_parts(), design)
     seen = {crossing["part"][1] for crossing in crossings if crossing["part"]}
     missing = sorted(owner for owner in SYNCHRONIZERS if not any(matches(name, owner) for name in seen))
     found = groups(crossings, design)

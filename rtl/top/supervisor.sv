@@ -289,19 +289,32 @@ module supervisor #(
     end
   end
 
-  // A board reset is a loss in the first cycle after its release
+  // A board reset is a loss in the second cycle after its release. It comes from flops alone,
+  // because the reset net spans the device and must not feed the loss decode.
   logic board_reset_seen;
   logic board_event;
-
-  assign board_event = board_reset_seen && !reset_osc;
 
   always_ff @(posedge clk_osc or posedge reset_osc) begin
     if (reset_osc) begin
       board_reset_seen <= 1'b1;
+      board_event      <= 1'b0;
     end else begin
       board_reset_seen <= 1'b0;
+      board_event      <= board_reset_seen;
     end
   end
+
+  // The link's error flag is decoded from its crossing inside the link, so it is registered here
+  // before the loss decode, and a link error is declared a cycle after it arrives.
+  logic       error_seen;
+  logic [3:0] error_cause;
+
+  always_ff @(posedge clk_osc or posedge reset_osc) begin
+    if (reset_osc) error_seen <= 1'b0;
+    else           error_seen <= link_error;
+  end
+
+  always_ff @(posedge clk_osc) error_cause <= link_error_cause;
 
   // Loss events. Level conditions count at their rise, and the "before" copies start
   // high so that the conditions a reset itself leaves do not count again.
@@ -318,13 +331,13 @@ module supervisor #(
   assign level_now  = {!pll_locked, soft_reset_sync[2], soft_reset_sync[1], soft_reset_sync[0], link_reset_asserted,
                        rx_clock_gone};
   assign level_rise = level_now & ~level_before;
-  assign pulse_event = started && (watchdog_event || link_error || board_event);
+  assign pulse_event = started && (watchdog_event || error_seen || board_event);
   assign loss_event  = pulse_event || (started && level_rise != '0);
 
   always_comb begin
     if (level_rise[0]) loss_cause = CAUSE_CLOCK;
     else if (watchdog_event) loss_cause = CAUSE_WATCHDOG;
-    else if (link_error) loss_cause = link_error_cause;
+    else if (error_seen) loss_cause = error_cause;
     else if (level_rise[1]) loss_cause = CAUSE_LINK_RESET;
     else if (level_rise[2]) loss_cause = CAUSE_RX_RESET;
     else if (level_rise[3]) loss_cause = CAUSE_TX_RESET;

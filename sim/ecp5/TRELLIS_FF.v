@@ -22,7 +22,9 @@ module TRELLIS_FF #(
       $display("TRELLIS_FF %m: form not modelled");
       $stop;
     end
+`ifndef NO_POWER_UP_VALUES
     Q = 1'b1;
+`endif
   end
 
   always @(posedge CLK or posedge LSR) begin

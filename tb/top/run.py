@@ -273,14 +273,16 @@ def four_state():
             print(f"FAIL xcheck: yosys could not elaborate slice_top (see {folder / 'yosys.log'})")
             return [False]
         stamp.write_text(key + "\n")
-    # The bad input: every register's declared power-up value taken out of a copy of the netlist
+    # The bad input: every register's declared power-up value taken out of a copy of the netlist, and the
+    # flop cells' own (REGSET) value taken out of their model
     stripped = folder / "slice_top_no_init.v"
     text, count = re.subn(r"^(\s*reg\b[^=;]*?)\s*=\s*[^;]+;", r"\1;", netlist.read_text(), flags=re.MULTILINE)
     stripped.write_text(text)
     compiled = {}
     for name, source in (("xcheck", netlist), ("no_init", stripped)):
         compiled[name] = folder / f"{name}.vvp"
-        result = subprocess.run(["iverilog", "-g2012", "-o", str(compiled[name]), "-I", str(HERE),
+        undefined = ["-DNO_POWER_UP_VALUES"] if name == "no_init" else []
+        result = subprocess.run(["iverilog", "-g2012", *undefined, "-o", str(compiled[name]), "-I", str(HERE),
                                  "-y", str(ROOT / "sim" / "ecp5"), "-s", "tb_xcheck", str(HERE / "link_serdes.sv"),
                                  str(HERE / "tb_xcheck.sv"), str(source), f"{datdir}/simlib.v"],
                                 capture_output=True, text=True)

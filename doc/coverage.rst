@@ -71,17 +71,15 @@ What is not measured
 Results
 -------
 
-In the release run (``make release`` on commit 472b866, ``runs/2026-12-20-release-1.0.md``) the full form counted
-3,969 of 3,985 lines, 99.6%, and missed the same sixteen lines as below, now at ``rx_deframer.sv:263`` and
-``rx_training.sv:437, 443`` after the receiver's rework. The script failed that run all the same, because the
-top-level testbench failed its ``slip`` scenario, and a failing testbench fails the measurement.
+In the release 1.1 run (``make -j6 release`` on commit 37ba786, ``runs/2026-12-21-release-1.1.md``) the full form
+counted 4,133 of 4,148 lines, 99.6%, with every testbench of the form passing, and missed the fifteen lines listed
+below. Release 1.0's run had counted 3,969 of 3,985 lines.
 
-The table below comes from ``scripts/coverage.py --form full`` on an earlier working tree, based on commit 5e46aac. Every testbench of that form ran. The top-level
-testbench failed its ``slip`` scenario (a known issue of the receiver), and its coverage counts all the same. The
-control plane testbench was built again with the configuration file described above, in the same copy, after
-its first build hit the Verilator fault, and passed.
+The folder table below is older. It comes from ``scripts/coverage.py --form full`` on a working tree based on commit
+5e46aac, before repeat-table mode, when the top-level testbench still failed its ``slip`` scenario (its coverage counts
+all the same).
 
-.. table:: Line coverage by RTL folder, full form
+.. table:: Line coverage by RTL folder, full form, commit 5e46aac
 
    ===============  =======  ===========  ========
    Folder           Covered  Coverable    Coverage
@@ -96,7 +94,7 @@ its first build hit the Verilator fault, and passed.
    ===============  =======  ===========  ========
 
 The CI form (``make coverage``), run on the same working tree a little later, gave 99.3% (3,926 of 3,952 lines) and
-passed. It misses the sixteen lines below and ten more that only the full form's scenarios reach: seven lines of
+passed. It missed the sixteen lines of that full run and ten more that only the full form's scenarios reach: seven lines of
 ``clock_reset.sv`` for a loss of lock in the start sequence, two of ``core_dispatch.sv`` for DATA before the grant and
 one of ``rx_training.sv`` for a failed bit-slip search. It took 22 minutes on a machine shared with other runs, the
 top-level testbench 7 minutes of it. The CI form at commit ea4d225, before the register and reset changes, gave
@@ -109,31 +107,31 @@ during the transmit edge clock start sequence, and a bit-slip search that fails 
 Lines not covered
 -----------------
 
-Sixteen lines were not run in the full form. Only the two training restarts can be reached from the pins as the RTL
-stands.
+Fifteen lines were not run in the full form of the release 1.1 run. Only the two training restarts can be reached
+from the pins as the RTL stands.
 
-.. list-table:: Lines not covered, full form
+.. list-table:: Lines not covered, full form, release 1.1 run
    :header-rows: 1
    :widths: 35 65
 
    * - Lines
      - Why they are not covered
-   * - ``backend_sequencer.sv:180``, ``core_dispatch.sv:446``, ``core_merger.sv:301``, ``emit_block.sv:216, 236``,
-       ``table_builder.sv:266, 267``, ``xxh64.sv:520, 615, 616``
+   * - ``backend_sequencer.sv:206``, ``core_dispatch.sv:446``, ``core_merger.sv:301``, ``emit_block.sv:223, 245``,
+       ``table_builder.sv:310, 311``, ``xxh64.sv:520, 615, 616``
      - ``default`` arms for values that their ``case`` expressions never take.
-   * - ``link_pkg.sv:25``, ``ring_pkg.sv:25``
+   * - ``link_pkg.sv:25``, ``ring_pkg.sv:28``
      - Package functions used only for constants, so they run at elaboration and never in simulation.
    * - ``core_dispatch.sv:437``
      - A header with payload that is not ignored and is neither OPEN nor DATA on lanes 0 to 2. The receiver declares
        a framing error for every such header, so none reaches the dispatcher.
-   * - ``rx_deframer.sv:229``
-     - The cause for a TRAIN packet after numbered packets, found at its CRC word. The header check already declares
-       the framing error at that packet's header, so this arm appears to be dead logic. The ``train_after_numbered``
-       scenario gets cause 4 through the header check.
-   * - ``rx_training.sv:422, 428``
+   * - ``rx_training.sv:437, 443``
      - Training starts again when no TRAIN header follows the word alignment within 17 words, or when a word of the
        confirming packet does not fit. Both need a slip of the host's pattern inside that 0.14 us window, which
        ``slip_in_training`` does not hit when timed from the pins.
+
+The receiver's cause for a TRAIN packet after numbered packets, found at its CRC word, was listed here before. The
+host-link testbench now reaches it with a TRAIN that follows the first numbered packet's CRC word straight away, the
+only case in which the header check lets such a TRAIN pass.
 
 The line numbers are those of the measured copy, so they move as the RTL changes. ``build/coverage/report.txt``
 lists the lines of the latest run.

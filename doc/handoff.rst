@@ -168,7 +168,9 @@ whole width at Y 22, 46, 70 and 82, 52 sites each, so a stripe holds about 17 pe
 fit in the rows at Y 22 and 46, and keeping its logic between them is meant to stop the placer from stretching the
 parse loop over the whole stripe, as it did in run 4. The core-side logic (``fabric``), the host link (``link``),
 the registers (``control``), the SPI port (``port``) and the supervisor (``watch``) are left free, because they talk
-to all three lanes and to both link banks.
+to all three lanes and to both link banks, with two exceptions. Each lane's copy of the core reset's last stage is
+kept in its lane's stripe, and the dispatcher (``fabric.dispatch``) with its input FIFO RAM in a box of columns 50 to
+90 and rows 40 to 80, which holds the RAM rows at Y 46 and 70 (``runs/2026-12-21-full-pnr-10.md``).
 
 The tables below name the run they come from and the floorplan script that run used. A region's figures count every
 cell placed inside its rectangle, so the free logic shows up in whichever stripe the placer put it.

@@ -57,107 +57,127 @@ its four-state run), synthesizes the whole design and packs it for the device, a
 | `make link-timing` | the host link alone on the frozen pins with its clocks a third above their targets | no |
 | `make full` | the whole design on the frozen pins, seeds 1 to 4 with the floorplan; seed 1 is the committed seed | no |
 | `make golden`, `make flash` | the golden image on the same pins, and the flash image with its layout check | no |
-| `make crossings`, `make handoff` | the clock crossings and pad delays of the committed seed, and the hand-off tables | no |
+| `make crossings`, `make handoff` | the clock crossings and pad delays of the committed seed; the hand-off tables and the external timing budgets generated from them | no |
 | `make netlist`, `make same-address` | the smoke scenario on the synthesized netlist, and the RAM same-address cases on netlists | no |
 | `make top-full`, `make rate-full`, `make rate-pins` | every top-level scenario, the rate harness's full form, and the rate run through the pins | no |
 | `make coverage-full`, `make hold-demo`, `make reach` | line coverage, the hold demonstration, the pin reachability run | no |
-| `make ratios` | regenerates `doc/ratios.rst` | no |
-| `make -k -j6 release` | every part above, from a clean checkout | no |
+| `make ratios` | regenerates `doc/ratios.rst`: ratios with repeat-table mode off and on, and the check of its estimate | no |
+| `python3 scripts/backend_size.py --out build/backend_size --baseline runs/2026-12-21-backend-size-baseline.json` | the table builder's and encoder's size against the release 1.0 baseline | no |
+| `make -j6 release` | every part above from a clean checkout, each run whatever the others give, ending with a table of parts and results in `build/release/summary.txt`; the crossing listing runs inside the hand-off | no |
 
 `build/` holds every output. It can be a link to a cache folder, and a synthesis or place-and-route stage is redone
 only when the content of its inputs changes.
 
 ## Status
 
-Release 1.0. The figures of this section come from the release run, `make -k -j6 release` in a fresh clone of
-commit 472b866 (`runs/2026-12-20-release-1.0.md`), unless another run record is named beside them. Later commits
-change only documents, the release target's order and the crossing script's name matching.
+Release 1.1. The figures of this section come from the release 1.1 run, `make -j6 release` in a fresh clone of
+commit 37ba786 with an empty `build/` (`runs/2026-12-21-release-1.1.md`), unless another run record is named beside
+them. Later commits change only documents and the generated hand-off tables and budgets, which that run wrote. The
+first release 1.1 run, on commit 977fd62, failed and is recorded with its fixes in
+`runs/2026-12-21-release-1.1-first-run.md`.
 
 Met:
 
-- The bit-exact model and the independent decoder agree on every generated object, and the zstd command line reads
-  every frame (`make -j4 test`, `make slow`).
+- The bit-exact model and the independent decoder agree on every generated object with repeat-table mode off and on,
+  and the zstd command line reads every frame (`make -j4 test`, `make slow`).
+- Repeat-table mode is built in all three lanes, on after reset (register COMPRESSION). Frames of every lane equal the
+  model's in both modes in the table builder, lane, rate and top-level testbenches, including the bit changed while one
+  object is in the back end and the next in the match finder, both ways, and an aborted object followed by a new one.
+  It saves 0.65% to 1.89% of the frame on the 1 MB text, logs, database and hard objects and changes no 4 KB frame
+  (`doc/ratios.rst`). It adds 464 LUT sites (8.1%, against a tenth of the baseline and 464 of 520 LUTs) and 129
+  flip-flops (3.6%) to the table builder and encoder, and no block RAM or multiplier
+  (`runs/2026-12-21-backend-size-baseline.md`).
 - The pin file is frozen and every port has its pin and I/O standard, checked against the frozen table in CI. A
   small design on the real pins routes the oscillator through the upper right PLL to bank 3's edge clock and the
   forwarded clock to bank 6's (`runs/2026-12-20-pin-reach.md`, `make reach`).
-- Every clock is met on the committed seed and on one of the three others, all four reported, with no
-  allow-fail option: core 75.18 MHz (seed 1) and 79.19 (seed 4) against 75, rx 149.72 and tx 164.96 against 125,
-  ctrl 109.91 against 50, osc 112.52 against 100 on seed 1. No hold violation was reported on any seed. Run 6, on the
-  smaller design of commit 1ff5173, met every clock on all four seeds (`runs/2026-12-20-full-pnr-6.md`).
-- Units alone at 100 MHz out of context, every seed run passing (the release run, seeds 1 to 3): match finder
-  113.40 to 119.72, encoder 138.97 to 139.53, table builder 124.08 to 127.63, XXH64 114.19 to 131.46, core-side logic 105.90 to 111.74, one
-  lane 100.51 to 108.04 MHz.
+- Every clock is met on all four seeds, with no allow-fail option and no hold violation reported, on the frozen pins
+  with the committed floorplan:
+
+  | Clock (MHz) | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+  |---|---|---|---|---|---|
+  | core | 75 | 82.69 | 82.30 | 76.94 | 76.96 |
+  | rx | 125 | 137.65 | 147.99 | 146.99 | 152.30 |
+  | tx | 125 | 171.47 | 184.47 | 169.26 | 183.99 |
+  | ctrl | 50 | 118.65 | 125.83 | 125.66 | 126.94 |
+  | osc | 100 | 113.42 | 126.95 | 127.23 | 111.40 |
+
+  The design takes 61,087 TRELLIS_COMB (73.0%), 33,749 flip-flops, 154 DP16KD and 36 MULT18X18D. Release 1.0 met
+  the core clock on two seeds with 0.03 ns to spare on the committed one; runs 10 and 11 and the first release 1.1
+  run record the fixes (`runs/2026-12-21-full-pnr-10.md`, `runs/2026-12-21-full-pnr-11.md`).
+- Units alone at 100 MHz out of context, every seed passing (seeds 1 to 3): match finder 117.22 to 119.55, encoder
+  138.97 to 139.53, table builder 120.60 to 130.02, XXH64 114.19 to 131.46, core-side logic 105.90 to 111.74, one
+  lane 105.20 to 110.61 MHz.
+- The host link alone on the frozen pins at 170 MHz: rx 178.44, 180.08 and 174.52 MHz, tx 194.86, 213.17 and 200.48
+  MHz on seeds 1 to 3 (`make link-timing`, `runs/2026-12-21-link-timing-4.md` for the fix).
 - Hold: a design built to violate hold makes nextpnr report it and the flow fail, and a clock made in logic, whose
   hold nextpnr gets wrong, fails the flow too (`runs/2026-12-20-hold-demo.md`, `make hold-demo`).
 - Clock crossings: every crossing of the routed design is listed with its synchronizer and bounded in the routed
-  delays, and one that no synchronizer expects fails the script (`make crossings`, tables in `doc/handoff.rst`). In
-  the release run the script failed on names (the core reset copies and two flops named after their input); the
-  corrected script of commit a0478cb lists 83 groups on the same routed design, none unexpected or over its bound.
-- Rate: with three real lanes at once, every object of every set ran at 1.000 input bytes per core cycle per lane
-  against 0.889, including the recoded full hard block in step and staggered (0.998 in step;
-  `runs/2026-12-20-rate.md`, `runs/2026-12-20-worst-block.md`). Through the pins, with the host link, its FIFOs,
-  crossings and keepalives in the loop, every lane took 262,151 bytes of hard and of random data at 1.0000 per
-  object and 0.9992 from first to last byte (`runs/2026-12-20-rate-pins.md`, `make rate-pins`).
-- The top-level testbench on the pins, run alone in the release clone after the release run: 40 of 41 scenarios pass, with frames from all three lanes equal to the model's, every frame in flight at a
-  loss ended with abort, each reset alone, the register rules and retraining under 100 us; `slip` fails (see the
-  known issues) (`make top-full`). The Murphi model of the host link passes and
-  catches its planted protocol bugs (`runs/2026-12-20-murphi.md`, `make model`).
+  delays, 83 groups with none unexpected or over its bound, and one that no synchronizer expects fails the script
+  (`doc/generated/crossings.rst`).
+- External timing budgets are generated from the committed seed's routed pads (`doc/generated/budget_*.rst`,
+  included in the interface document), with assumed figures marked. `sb_rx_trained` and `sb_link_up` fall 95.12 ns
+  after `sb_link_reset_n` at the pins against the Sideband section's 100 ns, now that the link reset's first flop and
+  the two output flops sit in their I/O cells.
+- Rate: with three real lanes at once and the mode on, every object of every set ran at 1.000 input bytes per core
+  cycle against 0.889, except the recoded hard block with the lanes in step at 0.998. The worst block of the mode
+  (recoded, a 512-cell table, its repeat rejected) took 2,955 back-end cycles against its 4,098-cycle fill in step
+  and staggered (`runs/2026-12-21-rate-repeat.md`, `make rate-full`). Through the pins every lane took 262,151 bytes of
+  hard and random data at 1.0000 per object and 0.9992 from first to last byte (`make rate-pins`).
+- The top-level testbench on the pins: every scenario of the full set passes, with frames from all three lanes equal
+  to the model's in the mode of each object, the slip of any size reported as loss of word alignment, every frame in
+  flight at a loss ended with abort, each reset alone, the register rules and retraining under 100 us
+  (`make top-full`). The Murphi model of the host link passes and catches its planted protocol bugs (`make model`).
 - Power-up without a board reset: every output is defined in the four-state run with `sb_board_reset_n` held high
   from the start, and the link trains (`make -C tb/top`, `tb/registers`).
-- The netlist smoke test: the smoke scenario on yosys's netlist of the whole design gives the RTL's frames, and the
-  match finder's same-address cases pass on the RTL and the synthesized units (`runs/2026-12-20-netlist-smoke.md`,
-  `make netlist`, `make same-address`).
-- Line coverage of the RTL from the Verilator testbenches: 99.6% of the lines (3,969 of 3,985), with the sixteen lines not covered listed with
-  their reasons. The script counts the run as failed, because the top-level testbench fails `slip` (`doc/coverage.rst`, `make coverage-full`).
-- The golden image places and routes on the frozen pins with every clock met on four seeds, and the flash image with
-  the product and golden images passes its layout check (`runs/2026-12-20-golden-pnr.md`, `doc/flash.rst`,
-  `make flash`).
+- The netlist smoke test: the smoke scenario on yosys's netlist of the whole design gives the RTL's frames in three
+  collision modes, and the match finder's same-address cases pass on the RTL and the synthesized units (`make
+  netlist`, `make same-address`).
+- Line coverage of the RTL from the Verilator testbenches: 99.6% of the lines (4,133 of 4,148), with the fifteen lines
+  not covered listed with their reasons (`doc/coverage.rst`, `make coverage-full`).
+- The golden image places and routes on the frozen pins, and the flash image with the product and golden images
+  passes its layout check (`runs/2026-12-20-golden-pnr.md`, `doc/flash.rst`, `make flash`).
+- `make -j6 release` runs every part whatever the others give and ends with a table of parts and results.
 
 Open:
 
-- The core clock misses 75 MHz on seeds 2 and 3 of the release run (71.61 and 74.52 MHz), and the committed seed
-  keeps only 0.03 ns. The worst paths are lane 0's reset copy, still placed near the supervisor, into the lane, and
-  the dispatcher's input FIFO RAM placed far from the dispatcher.
-- The host link alone misses the 170 MHz aimed for on its receive clock (`make link-timing`, see the known issues).
-- The `slip` scenario fails (cause 4 where the interface document says 5).
-- Repeat-table mode is not built.
+- No second independent design review was made of this session's changes (repeat-table mode's RTL, the
+  supervisor's sideband and loss timing, the receiver's slip rule and input stage).
+- The card model of the top-level testbench lags the RTL (see the known issues).
 
 ## Known issues
 
 Targets and parts:
 
-- The core clock of the whole design: 75.18 MHz on the committed seed and 79.19 on seed 4 meet the 75 MHz target,
-  but seeds 2 and 3 give 71.61 and 74.52 (release run). Runs 1 to 9 took the worst path from the dispatcher's
-  handshake and header decode through the match finder's parse decision (runs 4 and 5) and the dispatcher's loop
-  through the lane slices (runs 5 and 7) to the core reset's fan-out (run 9); each record names its fix. Run 8's
-  floorplan region for the slices stopped nextpnr's legaliser and was taken out.
-- Logic against the plan's 52,500 LUTs: 59,874 TRELLIS_COMB (71.6% of the device) in the release run, about 14% over, down from 64,840
-  in run 5 before the lane's back end was reduced; it was 64,816 in run 6. A lane alone packs to about 17,350 TRELLIS_COMB against 15,100
-  (`runs/2026-12-20-logic-use.md`). The table builder uses 3 multipliers that the plan did not give it, and XXH64 6
-  of its 8; the total is 36, as planned. The block RAMs came to 154, the plan's total.
-- The host link alone on the frozen pins, with its clocks raised to 170 MHz (`make link-timing`): in the release run
-  tx gave 190.04 to 200.56 MHz and rx 179.66, 162.15 and 164.23 MHz on seeds 1 to 3, so rx misses on two seeds and
-  stays under a third over 125 MHz (166.67) on them. Before the core reset copies the receiver gave 166.72 to 186.64
-  MHz on six seeds (`runs/2026-12-20-link-ooc-3.md`). The worst rx paths are wire from the training's word into the
-  deframer's decode.
-- The sideband outputs fall up to 105.51 ns after `sb_link_reset_n` at the pins with the release run's routed pad
-  figures (101.44 ns in run 4), against the 100 ns that the interface document's Sideband section gives; the logic
-  alone takes 90 ns, and the pins of bank 1 lie far from the supervisor's flops.
-- The external timing budgets' tables quote run 4's routed pad figures; a paragraph gives the release run's SPI and
-  sideband results (MISO setup margin 12.43 ns), and `doc/generated/pad_timing.rst` lists every pin.
-- Repeat-table mode is not built.
-- The changes of this release (the match finder's units by role, the register slices, the power-up values, the link
-  FIFOs' output registers, the golden image and flash layout) were not given a second independent design review.
+- Logic against the plan's 52,500 LUTs: 61,087 TRELLIS_COMB (73.0% of the device) in the release 1.1 run, about 16%
+  over, 59,874 in release 1.0 and 64,840 in run 5 before the lane's back end was reduced. A lane alone packs to about
+  17,350 TRELLIS_COMB against 15,100 (`runs/2026-12-20-logic-use.md`, before the mode). The table builder uses 3
+  multipliers that the plan did not give it, and XXH64 6 of its 8; the total is 36, as planned. The block RAMs came
+  to 154, the plan's total.
+- The core clock keeps only 0.34 ns on seeds 3 and 4 (76.94 and 76.96 MHz) and 1.24 ns on the committed seed. Its
+  worst paths are about 10 ns of wire through the core-side logic: the receive slice into the dispatcher's decode
+  (seeds 1 and 3), the link's epoch into the merger's credit returns (seed 4), and a match finder's block end into
+  its literal length (seed 2). In run 11 a lane's reset copy into its ring's wide registers also appeared; keeping
+  those registers off the reset, where their value after reset does not matter, was not done.
+- Repeat-table mode's decision runs beside the spread and forms the cost difference on one shared multiplier, so
+  every code is still spread into the scratch RAM; only its state-table writes are skipped. The decision pass can
+  outlast a small block's spread (about 140 cycles against 128 at nbSeq = 200, in a scratch run of the table
+  builder that is not kept).
+- With all three lanes in step on the recoded hard block, the recoded block waits behind the three raw blocks'
+  emission and ends its encode up to 4,185 cycles after its close, past the 4,096-cycle fill; lanes 0 and 2 stall
+  51 and 42 cycles and keep 0.998 bytes per cycle. The specification's rate budget derives this wait.
 
 Specification and interface:
 
-- Loss of word alignment from a 2- or 3-bit slip is reported as cause 4 (a CRC or framing error) where the interface
-  document says 5. The top-level scenario `slip` fails on it and stays in the full set as a listed miss; a 1-bit
-  slip gives cause 5.
+- A slip inside a packet with another packet straight behind it, or a slip in a header word, can still be reported
+  as cause 3 or 4, because the slipped idle words that reveal it never arrive. The interface document says so. The
+  receive path's latency of 8 rx cycles was measured in a simulation with prints, not by a testbench check.
+- A link error, a watchdog loss and a board-reset loss are declared one oscillator cycle later than before, and every
+  loss other than the link reset pin shows on `sb_rx_trained` and `sb_link_up` one cycle after it is declared, because
+  the supervisor's loss decode and the sideband flops now start from flops.
 - `tx_clk_p` keeps toggling through an rx reset alone, while every other loss stops it for 0.22 to 0.3 us. This is
   what the interface document specifies.
 - If a STATUS leaves in the cycle a new loss keeps `sb_link_up` from rising, the next STATUS repeats the earlier
-  cause. The rule that picks the first loss is armed by `sb_link_up`.
+  cause. The rule that picks the first loss is armed by the flop behind `sb_link_up`.
 - Power-up relies on the device loading every flip-flop's REGSET value at configuration with no GSR cell in the
   design. This is not checked on hardware.
 - Every host-bridge behaviour is assumed and marked so in the interface document. The DELAYF step of 25 ps and the
@@ -167,34 +187,45 @@ Specification and interface:
 
 Verification:
 
+- `make -C tb/top model`, the top-level testbench run against its own card model with planted card faults, fails 16
+  of its 48 scenarios (loss, the soft resets, the counter windows, power-up and others) because the card model lags
+  the RTL. It failed the same way on release 1.0's commit. It is not part of CI or of `make release`; the new
+  repeat-table scenarios pass on it.
 - nextpnr times hold only within each clock. Paths between clocks are not timed for setup or hold; they are the
   crossings that `scripts/crossings.py` lists and bounds, and its bounds for levels, toggles and resets assume that
   each settles within one capture period. Its cell delays are the slowest and fastest of each cell kind in the
   speed-7 database, not nextpnr's arc values, and the crossings inside the block RAM FIFOs have no routed bound.
-  Its list of expected synchronizers is kept by hand and covers the product image only.
+  Its list of expected synchronizers is kept by hand and covers the product image only. Expected but not found in
+  the netlist: `watch.rx_monitor_reset_sync`.
 - The four-state Icarus runs use a netlist elaborated by yosys (`read_slang --keep-hierarchy`, marked experimental),
   because Icarus 13 cannot read the RTL as written. The top-level testbench builds the design with `-Wno-fatal`;
   the RTL is linted separately with all warnings on.
 - The netlist smoke test uses block RAM and multiplier models written here, with three outcomes for a cross-port
-  collision, since what a DP16KD returns then is not documented; the smoke run shows such collisions in the state
-  tables, histogram copies and staging RAM without a change of frame. `sim/ecp5/PDPW16KD.v` and
-  `tb/netlist/cells/DP16KD.v` are two models of the block RAM. No four-state run is made on the netlist.
-- A fault in the back end ("flag set after a recoded block") is not caught by the lane's CI set; it needs a recoded
-  block that ends with a history other than the match finder's, which no CI object has.
-- With all three lanes in step on the recoded hard block, the recoded block waits behind the three raw blocks'
-  emission and ends its encode up to 4,185 cycles after its close, past the 4,096-cycle fill; lane 2 stalls 42
-  cycles and keeps 0.998 bytes per cycle. The specification's rate budget does not count that wait.
+  collision, since what a DP16KD returns then is not documented. Simulation checks now show that no read of the
+  state tables, staging buffer or histogram copies that meets a write of its entry is used; they read the consumers'
+  flags by hierarchical name, and the staging buffer's check assumes that reads count from the encoder's done to its
+  next start. The two block RAM cell models share one array source. No four-state run is made on the netlist.
+- The planted-fault operators cannot plant a constant or a removed negation, so the back-end fault "flag set after a
+  recoded block", which the lane's CI set now catches with its `recode_then_repeat` object, cannot be drawn by the
+  script.
+- The top-level `repeat_switch` scenario reads the lane's sampled mode through a hierarchical probe, which depends on
+  RTL signal names, and saw each direction of the switch once. The rate harness's worst block of the mode gives the
+  same frame in both modes, because no block sent compressed in it repeats.
+- The model's estimate check compares each decision with its flip per block; a flip's effect on later blocks is not
+  counted. The estimate picked the larger block in 8 of 1,244 decisions, 24 bytes in all.
 - The Murphi model checks liveness only at two tags with one fault and at three tags with none; the two largest runs
   check safety and deadlock only, because liveness there takes more than five minutes.
 - The model's XXH64 and the decoder's XXH64 agree with each other and with the low 32 bits that zstd writes, but
   the xxHash document gives no test values, so the high 32 bits have no outside reference.
 - The specification tests in `tests/cases/reference.py` and the model were both written from the same
-  specification. Frame validity rests on the decoder and the zstd command line, and zstd accepts a single-symbol
-  FSE table that the format forbids.
+  specification, the repeat rule included. Frame validity rests on the decoder and the zstd command line, and zstd
+  accepts a single-symbol FSE table that the format forbids. The decoder's Repeat_Mode tests use codes without extra
+  bits and new offsets only.
 - The heads' generations cannot be seen at the outputs; simulation-only checks in the match finder cover them. The
   encoder's overflow path is reached only by a testbench build with a 512-byte staging buffer.
 - The flash check does not check the USERCODE command's CRC, and ecpmulti 1.4 crashes on the two-image case, so
   `scripts/flash_image.py` writes the jump table itself (byte for byte as ecpmulti's three-image output). Neither
   image was loaded on a device.
 - Planted faults F2, F3, F4, F8 and F10 are listed as equivalent with their reasons in `tests/planted/faults.csv`.
-  F13 left the table when its line left the receiver, and F16 was drawn in its place.
+  F13 left the table when its line left the receiver, and F16 was drawn in its place. F17 and F18 were drawn in the
+  repeat decision.

@@ -8,8 +8,8 @@ in Verilator with the ECP5 models in `sim/ecp5`, and a short four-state run in I
 reset.
 
 ```
-make -C tb/top          # lint, the CI set and the four-state run, about 3 minutes with the build
-make -C tb/top full     # every scenario, about 4 minutes with the build on 3 cores
+make -C tb/top          # lint, the CI set and the four-state run, 7 to 10 minutes with the build
+make -C tb/top full     # every scenario, 4 to 11 minutes with the build on 3 cores
 make -C tb/top model    # every scenario against the card model, and planted card faults
 ```
 
@@ -131,7 +131,9 @@ started the object. `make model` runs every scenario against it and then eleven 
 
 ## Results
 
-From `make -C tb/top full` on the working tree of the slice.
+From `make -C tb/top full` on a working tree before release 1.1. Since then every loss other than the link reset
+pin shows on the sideband one oscillator cycle later (10 ns). In the release 1.1 run's full set the retrains took
+36.5 to 75.3 us from the pattern's return to `sb_link_up`, the longest after a loss of lock in the start sequence.
 
 | Measure | Figure | Bound |
 |---|---|---|

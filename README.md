@@ -121,7 +121,8 @@ Met:
 - Rate: with three real lanes at once and the mode on, every object of every set ran at 1.000 input bytes per core
   cycle against 0.889, except the recoded hard block with the lanes in step at 0.998. The worst block of the mode
   (recoded, a 512-cell table, its repeat rejected) took 2,955 back-end cycles against its 4,098-cycle fill in step
-  and staggered (`runs/2026-12-21-rate-repeat.md`, `make rate-full`). Through the pins every lane took 262,151 bytes of
+  and staggered (`make rate-full`; the release run gave the same figures as `runs/2026-12-21-rate-repeat.md`, made on
+  commit 2cb679f). Through the pins every lane took 262,151 bytes of
   hard and random data at 1.0000 per object and 0.9992 from first to last byte (`make rate-pins`).
 - The top-level testbench on the pins: every scenario of the full set passes, with frames from all three lanes equal
   to the model's in the mode of each object, the slip of any size reported as loss of word alignment, every frame in
@@ -189,7 +190,8 @@ Verification:
 
 - `make -C tb/top model`, the top-level testbench run against its own card model with planted card faults, fails 16
   of its 48 scenarios (loss, the soft resets, the counter windows, power-up and others) because the card model lags
-  the RTL. It failed the same way on release 1.0's commit. It is not part of CI or of `make release`; the new
+  the RTL, in a run on commit 2cb679f. A run on release 1.0's commit 2283e32 failed the same way. Neither run is
+  recorded in `runs/`. It is not part of CI or of `make release`; the new
   repeat-table scenarios pass on it.
 - nextpnr times hold only within each clock. Paths between clocks are not timed for setup or hold; they are the
   crossings that `scripts/crossings.py` lists and bounds, and its bounds for levels, toggles and resets assume that
@@ -212,7 +214,7 @@ Verification:
   RTL signal names, and saw each direction of the switch once. The rate harness's worst block of the mode gives the
   same frame in both modes, because no block sent compressed in it repeats.
 - The model's estimate check compares each decision with its flip per block; a flip's effect on later blocks is not
-  counted. The estimate picked the larger block in 8 of 1,244 decisions, 24 bytes in all.
+  counted. The estimate picked the larger block in 8 of 1,244 decisions, 24 bytes in all (`doc/ratios.rst`).
 - The Murphi model checks liveness only at two tags with one fault and at three tags with none; the two largest runs
   check safety and deadlock only, because liveness there takes more than five minutes.
 - The model's XXH64 and the decoder's XXH64 agree with each other and with the low 32 bits that zstd writes, but

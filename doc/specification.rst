@@ -55,10 +55,18 @@ register bits and the link state.
            until the PLL locks.
    ======  ========================================================================================================
 
-An asynchronous FIFO is reset as a whole from either side's reset. The reset reaches both sides at once and is
-released through each side's own synchronizer, and neither side is ready until both have seen the release, so a
-FIFO never restarts with one pointer cleared and the other kept. No port accepts a transfer while the logic behind
-it is in reset, and a transfer offered in the first cycle after release is accepted normally.
+An asynchronous FIFO is reset as a whole from either side's reset. Each side takes the joint reset through a reset
+synchronizer and two more flops on its own clock and uses it as a synchronous reset, so a side's ready and valid
+change only at its clock edges. The logic that reads them (the merger, the dispatcher, the receiver and the
+framer) keeps state across a reset of the other side, and a ready that fell between edges would reach its flops by
+different routes. A side therefore stops within three of its own cycles after either reset input rises. A reader
+can take words in those cycles, in order and intact, and a word written in them is either read then or dropped
+with the rest of the FIFO. Neither side is ready again until both have seen the release, so a FIFO never restarts
+with one pointer cleared and the other kept, and the first word read after the release is the first word written
+after it. Every reset must last at least four cycles of the slower clock, so that both sides are in reset before
+either leaves it, and every reset in the slice lasts far longer (a loss holds the link for 16 oscillator cycles).
+No port accepts a transfer while its own side is in reset, and a transfer offered in the first cycle after release
+is accepted normally.
 
 Power-up
 ~~~~~~~~

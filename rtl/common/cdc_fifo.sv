@@ -1,6 +1,9 @@
 // Asynchronous FIFO with gray-coded pointers and first-word-fall-through reads.
-// A reset on either side resets the whole FIFO at once, and neither side is ready
-// until it has seen the other side leave reset too, so stale words are never read.
+// A reset on either side resets both sides, each asserted and released on its own
+// clock, so no output of either side ever changes between that side's clock edges.
+// Neither side is ready until it has seen the other side leave reset too, so stale
+// words are never read. Every reset must last at least four cycles of the slower
+// clock, so that both sides are in reset before either leaves it.
 // Small FIFOs use an inferred memory with a registered read. From 512 words up the
 // memory is PDPW16KD block RAM with its output register on, because yosys maps
 // inferred memories without it, and a read then takes two cycles.
@@ -35,8 +38,12 @@ module cdc_fifo #(
     end
   endfunction
 
-  // Joint reset, released on each side by its own clock
+  // Joint reset. Each side takes it through a reset synchronizer and two more flops, and
+  // its logic uses it as a synchronous reset. The logic that reads a side's ready or valid
+  // keeps state across the other side's reset, so these must never fall between edges.
   logic joint_reset;
+  logic write_reset_caught;
+  logic read_reset_caught;
   logic write_side_reset;
   logic read_side_reset;
 
@@ -45,14 +52,30 @@ module cdc_fifo #(
   reset_sync write_reset_sync (
     .clk(write_clk),
     .reset_in(joint_reset),
-    .reset_out(write_side_reset)
+    .reset_out(write_reset_caught)
   );
 
   reset_sync read_reset_sync (
     .clk(read_clk),
     .reset_in(joint_reset),
-    .reset_out(read_side_reset)
+    .reset_out(read_reset_caught)
   );
+
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] write_reset_stages = '1;
+  logic [1:0] read_reset_stages  = '1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge write_clk) begin
+    write_reset_stages <= {write_reset_stages[0], write_reset_caught};
+  end
+
+  always_ff @(posedge read_clk) begin
+    read_reset_stages <= {read_reset_stages[0], read_reset_caught};
+  end
+
+  assign write_side_reset = write_reset_stages[1];
+  assign read_side_reset  = read_reset_stages[1];
 
   // Each side reports to the other that it has left reset
   logic write_running;
@@ -60,7 +83,7 @@ module cdc_fifo #(
   logic write_running_at_read;
   logic read_running_at_write;
 
-  always_ff @(posedge write_clk or posedge write_side_reset) begin
+  always_ff @(posedge write_clk) begin
     if (write_side_reset) begin
       write_running <= 1'b0;
     end else begin
@@ -68,7 +91,7 @@ module cdc_fifo #(
     end
   end
 
-  always_ff @(posedge read_clk or posedge read_side_reset) begin
+  always_ff @(posedge read_clk) begin
     if (read_side_reset) begin
       read_running <= 1'b0;
     end else begin
@@ -76,14 +99,18 @@ module cdc_fifo #(
     end
   end
 
-  cdc_sync write_running_crossing (
+  cdc_sync #(
+    .SYNC_RESET(1'b1)
+  ) write_running_crossing (
     .clk(read_clk),
     .reset(read_side_reset),
     .d(write_running),
     .q(write_running_at_read)
   );
 
-  cdc_sync read_running_crossing (
+  cdc_sync #(
+    .SYNC_RESET(1'b1)
+  ) read_running_crossing (
     .clk(write_clk),
     .reset(write_side_reset),
     .d(read_running),
@@ -105,7 +132,8 @@ module cdc_fifo #(
   // Write side
 
   cdc_sync #(
-    .WIDTH(DEPTH_LOG + 1)
+    .WIDTH(DEPTH_LOG + 1),
+    .SYNC_RESET(1'b1)
   ) read_pointer_crossing (
     .clk(write_clk),
     .reset(write_side_reset),
@@ -116,7 +144,7 @@ module cdc_fifo #(
   // The other side's pointer is decoded into a register first, so the flags start from flops. Each flag then
   // trails by one more cycle, which only ever holds it asserted longer.
   logic [DEPTH_LOG:0] read_pointer_at_write;
-  always_ff @(posedge write_clk or posedge write_side_reset) begin
+  always_ff @(posedge write_clk) begin
     if (write_side_reset) read_pointer_at_write <= '0;
     else read_pointer_at_write <= from_gray(read_pointer_gray_at_write);
   end
@@ -124,7 +152,7 @@ module cdc_fifo #(
   assign write_ready  = write_running && read_running_at_write && !full;
   assign write_enable = write_valid && write_ready;
 
-  always_ff @(posedge write_clk or posedge write_side_reset) begin
+  always_ff @(posedge write_clk) begin
     if (write_side_reset) begin
       write_pointer      <= '0;
       write_pointer_gray <= '0;
@@ -136,7 +164,8 @@ module cdc_fifo #(
 
   // Read side
   cdc_sync #(
-    .WIDTH(DEPTH_LOG + 1)
+    .WIDTH(DEPTH_LOG + 1),
+    .SYNC_RESET(1'b1)
   ) write_pointer_crossing (
     .clk(read_clk),
     .reset(read_side_reset),
@@ -145,13 +174,13 @@ module cdc_fifo #(
   );
 
   logic [DEPTH_LOG:0] write_pointer_at_read;
-  always_ff @(posedge read_clk or posedge read_side_reset) begin
+  always_ff @(posedge read_clk) begin
     if (read_side_reset) write_pointer_at_read <= '0;
     else write_pointer_at_read <= from_gray(write_pointer_gray_at_read);
   end
   assign empty = read_pointer == write_pointer_at_read;
 
-  always_ff @(posedge read_clk or posedge read_side_reset) begin
+  always_ff @(posedge read_clk) begin
     if (read_side_reset) begin
       read_pointer <= '0;
     end else if (fetch) begin
@@ -177,7 +206,7 @@ module cdc_fifo #(
       end
     end
 
-    always_ff @(posedge read_clk or posedge read_side_reset) begin
+    always_ff @(posedge read_clk) begin
       if (read_side_reset) begin
         read_pointer_gray <= '0;
         read_valid        <= 1'b0;
@@ -212,7 +241,7 @@ module cdc_fifo #(
     assign advance = !read_valid || read_ready;
     assign fetch   = read_running && write_running_at_read && !empty && (!staged || advance);
 
-    always_ff @(posedge read_clk or posedge read_side_reset) begin
+    always_ff @(posedge read_clk) begin
       if (read_side_reset) begin
         staged     <= 1'b0;
         read_valid <= 1'b0;
@@ -229,7 +258,7 @@ module cdc_fifo #(
 
     assign release_word = staged && advance;
 
-    always_ff @(posedge read_clk or posedge read_side_reset) begin
+    always_ff @(posedge read_clk) begin
       if (read_side_reset) begin
         released_pointer  <= '0;
         read_pointer_gray <= '0;

@@ -24,7 +24,6 @@ module core_link (
   input  logic              rx_trained,
   input  logic [2:0]        lane_enable,
   output logic              tx_grant,
-  output logic              status_sent,
   output logic              protocol_loss,
   output logic [3:0]        protocol_cause,
 
@@ -127,7 +126,7 @@ module core_link (
     .reject_valid, .reject_ready, .reject_tag, .reject_lane, .reject_reason,
     .link_epoch, .link_cause, .rx_trained, .lane_enable,
     .status_queued, .status_epoch, .lane_granted,
-    .credit_error, .tx_grant, .status_sent,
+    .credit_error, .tx_grant,
     .tx_valid, .tx_ready, .tx_data,
     .count_packet(count_tx_packet), .count_good, .count_abort
   );

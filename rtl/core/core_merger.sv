@@ -48,7 +48,6 @@ module core_merger (
   output logic [2:0]        lane_granted,
   output logic              credit_error,
   output logic              tx_grant,
-  output logic              status_sent,
 
   // packets to the host, {last, word}
   output logic              tx_valid,
@@ -346,8 +345,6 @@ module core_merger (
       end
     end
   end
-
-  assign status_sent = handshake && !in_header && kind == KIND_STATUS;
 
   always_comb begin
     for (int l = 0; l < 3; l++) begin

@@ -31,13 +31,14 @@ module mf_hash_heads #(
   localparam logic [15:0] KEY_HIGH = 16'h9E37;
   localparam logic [15:0] MAX_DISTANCE = 16'd32704;
 
-  // generation survives a reset on purpose
+  // generation survives a reset on purpose, but does not move while reset is high, because
+  // object_start comes from flops that take their reset value only at the first edge
   logic [1:0] generation;
 
   initial generation = 2'd0;
 
   always_ff @(posedge clk) begin
-    if (object_start) generation <= generation + 2'd1;
+    if (object_start && !reset) generation <= generation + 2'd1;
   end
 
   // multiply
@@ -138,10 +139,13 @@ module mf_hash_heads #(
 `ifndef SYNTHESIS
   // Shadow of which object wrote each head, for simulation only. A head from an earlier
   // object can never turn into a match, because its four bytes would have been inserted
-  // again by this object, so no output test sees a broken generation or scrubber.
+  // again by this object, so no output test sees a broken generation or scrubber. The
+  // checks judge only pipeline stages that hold a position taken since the last flush,
+  // because the others hold whatever the simulation started with.
   int unsigned object_number;
   int unsigned written_by [8192];
   logic [6:4]  stale;
+  logic [6:1]  in_use;
 
   initial begin
     object_number = 0;
@@ -150,15 +154,17 @@ module mf_hash_heads #(
 
   always @(posedge clk) begin
     if (object_start) object_number <= object_number + 1;
+    if (reset || flush) in_use <= '0;
+    else if (step) in_use <= {in_use[5:1], 1'b1};
     if (step) begin
       stale[4] <= written_by[hash_3] != object_number;
       stale[5] <= stale[4];
       stale[6] <= stale[5];
       if (insert_3) written_by[hash_3] <= object_number;
     end
-    if (step && !flush && bank_old_5[bank_5][17:16] == generation && stale[5])
+    if (step && !flush && in_use[5] && bank_old_5[bank_5][17:16] == generation && stale[5])
       $error("head of an earlier object carries the current generation");
-    if (step && !flush && ok_6 && stale[6])
+    if (step && !flush && in_use[6] && ok_6 && stale[6])
       $error("head of an earlier object taken as a candidate");
     for (int k = 0; k < 8; k++)
       if (scrub_write[k] && written_by[{3'(k), scrub_address}] == object_number)

@@ -28,8 +28,6 @@
 //   core_rx_trained     out  The receiver is trained, for STATUS
 //   core_grant_arrived  in   One-cycle pulse: the host's TXCREDIT full grant has been
 //                            taken, so the transmitter ends training
-//   core_status_sent    in   One-cycle pulse: the last STATUS word has been written
-//                            to core_tx, which raises link_up
 //   core_error          in   The core declares a loss at the rising edge. It may stay
 //                            high until core_link_loss, and that is one loss.
 //   core_error_cause    in   At the rising edge: 13 (OPEN for a tag in the frame
@@ -98,7 +96,6 @@ module host_link
   output logic [3:0]  core_link_cause,
   output logic        core_rx_trained,
   input  logic        core_grant_arrived,
-  input  logic        core_status_sent,
   input  logic        core_error,
   input  logic [3:0]  core_error_cause
 );
@@ -234,10 +231,22 @@ module host_link
     .reset_out(tx_count_reset)
   );
 
+  // The counters run on across the link resets that clear the pulses they count, so each
+  // pulse passes two flops first. A pulse cut short by a link reset then reaches every bit
+  // of the counter alike.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] rx_intact_stages = '0;
+  logic [1:0] tx_sent_stages   = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_rx) begin
+    rx_intact_stages <= {rx_intact_stages[0], rx_intact};
+  end
+
   always_ff @(posedge clk_rx or posedge rx_count_reset) begin
     if (rx_count_reset) begin
       rx_packets <= '0;
-    end else if (rx_intact) begin
+    end else if (rx_intact_stages[1]) begin
       rx_packets <= rx_packets + 1'b1;
     end
   end
@@ -388,11 +397,9 @@ module host_link
     .q({core_link_cause, core_rx_trained})
   );
 
-  // Core handshakes into the tx domain
+  // Core handshake into the tx domain
   logic grant_at_tx;
-  logic status_at_tx;
   logic unused_grant_busy;
-  logic unused_status_busy;
 
   cdc_pulse grant_crossing (
     .source_clk(clk_core),
@@ -404,23 +411,6 @@ module host_link
     .busy(unused_grant_busy)
   );
 
-  cdc_pulse status_sent_crossing (
-    .source_clk(clk_core),
-    .source_reset(reset_core),
-    .pulse_in(core_status_sent),
-    .target_clk(clk_tx),
-    .target_reset(tx_link_reset),
-    .pulse_out(status_at_tx),
-    .busy(unused_status_busy)
-  );
-
-  always_ff @(posedge clk_tx or posedge tx_link_reset) begin
-    if (tx_link_reset) begin
-      link_up <= 1'b0;
-    end else if (status_at_tx) begin
-      link_up <= 1'b1;
-    end
-  end
 
   // Transmit FIFO from the core domain, with a count of whole packets beside it.
   // The count and the FIFO share one reset rule: either side's reset clears both
@@ -554,9 +544,10 @@ module host_link
     end
   end
 
-  // Transmitter
+  // Transmitter. link_up rises as the CRC word of the STATUS packet goes to the gearboxes.
   logic [31:0] tx_word;
   logic        tx_sent;
+  logic        tx_status_sent;
 
   tx_framer framer (
     .clk_tx(clk_tx),
@@ -568,13 +559,26 @@ module host_link
     .fifo_word(held_word),
     .word(tx_word),
     .trained(tx_trained),
-    .sent(tx_sent)
+    .sent(tx_sent),
+    .status_sent(tx_status_sent)
   );
+
+  always_ff @(posedge clk_tx or posedge tx_link_reset) begin
+    if (tx_link_reset) begin
+      link_up <= 1'b0;
+    end else if (tx_status_sent) begin
+      link_up <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_tx) begin
+    tx_sent_stages <= {tx_sent_stages[0], tx_sent};
+  end
 
   always_ff @(posedge clk_tx or posedge tx_count_reset) begin
     if (tx_count_reset) begin
       tx_packets <= '0;
-    end else if (tx_sent) begin
+    end else if (tx_sent_stages[1]) begin
       tx_packets <= tx_packets + 1'b1;
     end
   end

@@ -7,6 +7,7 @@ package link_pkg;
   localparam logic [3:0] TYPE_OPEN     = 4'h1;
   localparam logic [3:0] TYPE_DATA     = 4'h2;
   localparam logic [3:0] TYPE_TXCREDIT = 4'h4;
+  localparam logic [3:0] TYPE_STATUS   = 4'h6;
   localparam logic [3:0] TYPE_IDLE     = 4'h9;
   localparam logic [3:0] TYPE_TRAIN    = 4'hA;
 

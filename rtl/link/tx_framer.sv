@@ -3,7 +3,8 @@
 // sequence number in the header and their CRC word appended. A packet starts only
 // once the whole of it is in the FIFO, idle words fill the gaps, and an IDLE packet
 // goes out whenever KEEPALIVE_WORDS words have passed without a packet start. sent
-// marks the start of every numbered packet, never a TRAIN.
+// marks the start of every numbered packet, never a TRAIN, and status_sent the cycle in
+// which the CRC word of a STATUS packet is on word.
 module tx_framer
   import link_pkg::*;
 #(
@@ -25,7 +26,8 @@ module tx_framer
   output logic [31:0] word = '0,
   output logic        trained = 1'b0,
   /* verilator lint_on PROCASSINIT */
-  output logic        sent
+  output logic        sent,
+  output logic        status_sent
 );
 
   localparam int KEEPALIVE_BITS = $clog2(KEEPALIVE_WORDS);
@@ -55,6 +57,8 @@ module tx_framer
   logic [31:0]               slot_word;
   slot_t                     slot;
   logic [31:0]               crc;
+  logic                      packet_status;
+  logic                      slot_status_end;
 
   assign keepalive_due  = since_start == KEEPALIVE_BITS'(KEEPALIVE_WORDS - 1);
   assign header         = {fifo_word[31:28], sequence_number, fifo_word[19:0]};
@@ -74,8 +78,11 @@ module tx_framer
       slot_word       <= train_word(4'd1);
       slot            <= PLAIN;
       sent            <= 1'b0;
+      packet_status   <= 1'b0;
+      slot_status_end <= 1'b0;
     end else begin
-      sent <= 1'b0;
+      sent            <= 1'b0;
+      slot_status_end <= 1'b0;
       if (grant) granted <= 1'b1;
       since_start <= since_start + 1'b1;
 
@@ -103,6 +110,7 @@ module tx_framer
             sequence_number <= sequence_number + 1'b1;
             since_start     <= '0;
             sent            <= 1'b1;
+            packet_status   <= fifo_word[31:28] == TYPE_STATUS;
             state           <= fifo_word[32] ? CHECK : PAYLOAD;
           end else if (keepalive_due) begin
             slot_word       <= {TYPE_IDLE, sequence_number, 20'd0};
@@ -110,6 +118,7 @@ module tx_framer
             sequence_number <= sequence_number + 1'b1;
             since_start     <= '0;
             sent            <= 1'b1;
+            packet_status   <= 1'b0;
             state           <= CHECK;
           end else begin
             slot_word <= IDLE_WORD;
@@ -125,8 +134,9 @@ module tx_framer
         end
 
         default: begin
-          slot  <= CRC;
-          state <= BETWEEN;
+          slot            <= CRC;
+          slot_status_end <= packet_status;
+          state           <= BETWEEN;
         end
       endcase
     end
@@ -136,26 +146,31 @@ module tx_framer
   logic [31:0] stage_word;
   slot_t       stage_slot;
   logic [31:0] stage_word_crc;
+  logic        stage_status_end;
 
   always_ff @(posedge clk_tx or posedge reset) begin
     if (reset) begin
-      stage_word     <= TRAIN_HEADER;
-      stage_slot     <= PLAIN;
-      stage_word_crc <= '0;
+      stage_word       <= TRAIN_HEADER;
+      stage_slot       <= PLAIN;
+      stage_word_crc   <= '0;
+      stage_status_end <= 1'b0;
     end else begin
-      stage_word     <= slot_word;
-      stage_slot     <= slot;
-      stage_word_crc <= crc_shift(slot_word);
+      stage_word       <= slot_word;
+      stage_slot       <= slot;
+      stage_word_crc   <= crc_shift(slot_word);
+      stage_status_end <= slot_status_end;
     end
   end
 
   // Third stage: the word on the pairs and the running CRC
   always_ff @(posedge clk_tx or posedge reset) begin
     if (reset) begin
-      word <= '0;
-      crc  <= '0;
+      word        <= '0;
+      crc         <= '0;
+      status_sent <= 1'b0;
     end else begin
-      word <= stage_slot == CRC ? crc : stage_word;
+      word        <= stage_slot == CRC ? crc : stage_word;
+      status_sent <= stage_status_end;
       if (stage_slot == FIRST) crc <= CRC_INITIAL_SHIFT ^ stage_word_crc;
       if (stage_slot == NEXT) crc <= crc_shift(crc) ^ stage_word_crc;
     end

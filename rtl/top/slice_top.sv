@@ -141,7 +141,6 @@ module slice_top (
   logic [3:0]  core_link_cause;
   logic        core_rx_trained;
   logic        core_grant_arrived;
-  logic        core_status_sent;
   logic        core_error;
   logic [3:0]  core_error_cause;
   logic [31:0] rx_packets;
@@ -190,7 +189,6 @@ module slice_top (
     .core_link_cause(core_link_cause),
     .core_rx_trained(core_rx_trained),
     .core_grant_arrived(core_grant_arrived),
-    .core_status_sent(core_status_sent),
     .core_error(core_error),
     .core_error_cause(core_error_cause)
   );
@@ -251,7 +249,6 @@ module slice_top (
     .rx_trained(core_rx_trained),
     .lane_enable(lane_enable),
     .tx_grant(core_grant_arrived),
-    .status_sent(core_status_sent),
     .protocol_loss(core_error),
     .protocol_cause(core_error_cause),
     .lane_object_valid(lane_object_valid),

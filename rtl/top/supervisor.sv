@@ -218,30 +218,38 @@ module supervisor #(
   );
 
   // The clock is present after RX_RETURN_EDGES toggles with no gap over RX_RETURN_GAP
-  // cycles, and gone after RX_IDLE_CYCLES without one. A stop seen while the receiver
-  // is trained is a loss, which lasts until the clock is present again.
+  // cycles, and gone after RX_IDLE_CYCLES without one. A stop that follows activity seen
+  // while the receiver was trained is a loss, which lasts until the clock is present
+  // again. The trained state is kept from the last activity, because a loss declared
+  // during the stop resets the receiver before the stop is judged.
   localparam int IDLE_BITS   = $clog2(RX_IDLE_CYCLES + 1);
   localparam int RETURN_BITS = $clog2(RX_RETURN_EDGES + 1);
 
   logic [IDLE_BITS-1:0]   idle_count;
   logic [RETURN_BITS-1:0] return_count;
   logic                   rx_clock_present;
+  logic                   rx_clock_running;
   logic                   rx_clock_gone;
+  logic                   rx_trained_at_activity;
   logic                   rx_clock_lost_event;
 
   assign rx_active           = rx_activity_sync != rx_activity_before;
-  assign rx_clock_lost_event = rx_trained_sync && !rx_clock_gone && !rx_active
+  assign rx_clock_lost_event = rx_trained_at_activity && !rx_clock_gone && !rx_active
                                && idle_count == IDLE_BITS'(RX_IDLE_CYCLES - 1);
 
   always_ff @(posedge clk_osc or posedge reset_osc) begin
     if (reset_osc) begin
-      rx_activity_before <= 1'b0;
-      idle_count         <= '0;
-      return_count       <= '0;
-      rx_clock_present   <= 1'b0;
-      rx_clock_gone      <= 1'b0;
+      rx_activity_before     <= 1'b0;
+      idle_count             <= '0;
+      return_count           <= '0;
+      rx_clock_present       <= 1'b0;
+      rx_clock_running       <= 1'b0;
+      rx_clock_gone          <= 1'b0;
+      rx_trained_at_activity <= 1'b0;
     end else begin
       rx_activity_before <= rx_activity_sync;
+      rx_clock_running   <= return_count == RETURN_BITS'(RX_RETURN_EDGES);
+      if (rx_active) rx_trained_at_activity <= rx_trained_sync;
 
       if (rx_active) begin
         idle_count <= '0;
@@ -357,25 +365,35 @@ module supervisor #(
   // initial value at configuration (epoch 0, cause 0), as do the flag that the first
   // training has begun and the flag that a new cause may be recorded. Configuration
   // stands for the first loss, so losses before the first link up keep cause 0, and a
-  // board reset always records its own cause.
+  // board reset always records its own cause. None of the four moves before osc_running
+  // is set, because at the first edge after configuration the flops they read have not
+  // yet taken their reset values.
   /* verilator lint_off PROCASSINIT */
   logic [7:0] epoch = 8'd0;
   logic [3:0] cause = CAUSE_CONFIGURATION;
   logic       cause_open = 1'b0;
   logic       first_release = 1'b0;
+  logic       osc_running = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   logic link_up_next;
 
   assign link_up_next = link_up_sync && !link_loss && !link_reset_asserted;
 
+  always_ff @(posedge clk_osc or posedge reset_osc) begin
+    if (reset_osc) osc_running <= 1'b0;
+    else           osc_running <= 1'b1;
+  end
+
   always_ff @(posedge clk_osc) begin
-    if (loss_event) begin
-      epoch      <= epoch + 1'b1;
-      cause_open <= 1'b0;
-      if (cause_open || board_event) cause <= loss_cause;
-    end else if (link_up_next) begin
-      cause_open <= 1'b1;
+    if (osc_running) begin
+      if (loss_event) begin
+        epoch      <= epoch + 1'b1;
+        cause_open <= 1'b0;
+        if (cause_open || board_event) cause <= loss_cause;
+      end else if (link_up_next) begin
+        cause_open <= 1'b1;
+      end
     end
   end
 
@@ -440,6 +458,9 @@ module supervisor #(
   // Receive edge clock start before every release of rx, one step of RX_STEP_CYCLES
   // each: stop the ECLKSYNCB, pulse the CLKDIVF reset, start the ECLKSYNCB, release rx.
   // The divider runs at all other times, because the activity monitor watches clk_rx.
+  // The sequence begins only while the forwarded clock runs with no gap, so the card
+  // never stops its own receive clock during a stop of the forwarded one, which would
+  // hide the forwarded clock's edges from the monitor.
   typedef enum logic [2:0] {
     RX_HELD,
     RX_STOPPING,
@@ -474,9 +495,11 @@ module supervisor #(
 
       case (rx_state)
         RX_HELD: begin
-          rx_state      <= RX_STOPPING;
-          rx_stop       <= 1'b1;
-          rx_step_count <= STEP_BITS'(RX_STEP_CYCLES - 1);
+          if (rx_clock_running) begin
+            rx_state      <= RX_STOPPING;
+            rx_stop       <= 1'b1;
+            rx_step_count <= STEP_BITS'(RX_STEP_CYCLES - 1);
+          end
         end
 
         RX_STOPPING: begin
@@ -518,7 +541,7 @@ module supervisor #(
   end
 
   always_ff @(posedge clk_osc) begin
-    if (rx_state == RX_RUNNING) first_release <= 1'b1;
+    if (osc_running && rx_state == RX_RUNNING) first_release <= 1'b1;
   end
 
   // Domain resets, each released by its own clock. tx also waits for its clock start sequence.

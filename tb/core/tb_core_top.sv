@@ -16,7 +16,6 @@ module tb_core_top (
   input  logic              rx_trained,
   input  logic [2:0]        lane_enable,
   output logic              tx_grant,
-  output logic              status_sent,
   output logic              protocol_loss,
   output logic [3:0]        protocol_cause,
 
@@ -65,7 +64,7 @@ module tb_core_top (
     .rx_valid, .rx_ready, .rx_data, .tx_valid(link_tx_valid), .tx_ready(link_tx_ready), .tx_data,
     .link_loss(loss_pulse), .link_loss_coming(link_loss && !reset), .link_cause(cause_at_pulse),
     .link_epoch(epoch_at_pulse), .rx_trained, .lane_enable,
-    .tx_grant, .status_sent, .protocol_loss, .protocol_cause,
+    .tx_grant, .protocol_loss, .protocol_cause,
     .lane_object_valid(object_valid), .lane_object_ready(object_ready), .lane_object_length(object_length),
     .lane_object_abort(object_abort), .lane_in_valid(in_valid), .lane_in_ready(in_ready), .lane_in_byte(in_byte),
     .lane_out_valid(out_valid), .lane_out_ready(out_ready), .lane_out_data(out_data), .lane_out_bytes(out_bytes),

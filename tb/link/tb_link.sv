@@ -86,7 +86,6 @@ module tb_link;
   logic [3:0]  core_link_cause;
   logic        core_rx_trained;
   logic        core_grant_arrived = 1'b0;
-  logic        core_status_sent = 1'b0;
   logic        core_error = 1'b0;
   logic [3:0]  core_error_cause = 4'd0;
 
@@ -192,7 +191,6 @@ module tb_link;
     .core_link_cause(core_link_cause),
     .core_rx_trained(core_rx_trained),
     .core_grant_arrived(core_grant_arrived),
-    .core_status_sent(core_status_sent),
     .core_error(core_error),
     .core_error_cause(core_error_cause)
   );
@@ -608,7 +606,6 @@ module tb_link;
   bit          core_up = 1'b0;
   int          core_losses = 0;
   int          core_received = 0;
-  bit          core_status_pending = 1'b0;
   int          core_loss_cycles = -1;
   int          core_ready_gap_min = 1000;
   logic [7:0]  core_generation = 8'h00;
@@ -638,7 +635,6 @@ module tb_link;
 
   always @(posedge clk_core) begin
     core_grant_arrived <= 1'b0;
-    core_status_sent   <= 1'b0;
     core_error         <= core_error_request;
     core_rx_ready      <= !core_stall;
 
@@ -660,7 +656,6 @@ module tb_link;
         core_grant_time = $realtime;
         core_write_packet('{{STATUS, 8'h00, 8'h00, 2'b00, 2'b00, 8'd1},
                            {core_link_epoch, 8'h00, core_link_cause, 8'h00, core_rx_trained, 3'b111}});
-        core_status_pending = 1'b1;
         for (int lane = 0; lane < 3; lane++) begin
           core_write_packet('{{RXCREDIT, 8'h00, 8'h00, 2'(lane), 1'b0, 1'b1, 8'd10}});
         end
@@ -674,10 +669,6 @@ module tb_link;
       if (core_tx_last) begin
         if (!core_queue_marker[0]) begin
           foreach (core_current[index]) card_expected.push_back(core_current[index]);
-        end
-        if (core_current[0][31:28] == STATUS && core_status_pending) begin
-          core_status_sent <= 1'b1;
-          core_status_pending = 1'b0;
         end
         core_current.delete();
       end
@@ -693,7 +684,6 @@ module tb_link;
       core_queue.delete();
       core_queue_marker.delete();
       core_current.delete();
-      core_status_pending = 1'b0;
       host_expected.delete();
       core_rx_at_header = 1'b1;
       core_loss_cycles = 0;

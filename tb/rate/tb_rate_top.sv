@@ -18,7 +18,6 @@ module tb_rate_top (
   input  logic [2:0]        lane_enable,
   input  logic              repeat_tables,
   output logic              tx_grant,
-  output logic              status_sent,
   output logic              protocol_loss,
   output logic [3:0]        protocol_cause,
 
@@ -64,7 +63,7 @@ module tb_rate_top (
     .clk, .reset,
     .rx_valid, .rx_ready, .rx_data, .tx_valid, .tx_ready, .tx_data,
     .link_loss, .link_loss_coming(1'b0), .link_cause, .link_epoch, .rx_trained, .lane_enable,
-    .tx_grant, .status_sent, .protocol_loss, .protocol_cause,
+    .tx_grant, .protocol_loss, .protocol_cause,
     .lane_object_valid(start_valid), .lane_object_ready(start_ready), .lane_object_length(start_length),
     .lane_object_abort(start_abort),
     .lane_in_valid(byte_valid), .lane_in_ready(byte_ready), .lane_in_byte(byte_value),

@@ -121,14 +121,12 @@ module link_timing_top (
   logic [3:0]  core_link_cause;
   logic        core_rx_trained;
   logic        core_grant;
-  logic        core_status;
   logic        core_error;
 
   assign core_rx_ready = core_tx_ready;
 
   always_ff @(posedge clk_core) begin
     core_grant  <= core_rx_valid && core_rx_data[31:28] == 4'h4 && core_rx_data[8];
-    core_status <= core_rx_valid && core_rx_last && core_rx_data == {core_link_epoch, 19'd0, core_rx_trained, core_link_cause};
     core_error  <= core_link_loss || (core_rx_valid && core_rx_data[31:28] == 4'hf);
   end
 
@@ -174,7 +172,6 @@ module link_timing_top (
     .core_link_cause(core_link_cause),
     .core_rx_trained(core_rx_trained),
     .core_grant_arrived(core_grant),
-    .core_status_sent(core_status),
     .core_error(core_error),
     .core_error_cause(core_rx_data[3:0])
   );

@@ -30,7 +30,6 @@ in the low bits.
 | `rx_trained` | in | 1 | receiver trained, for STATUS bit 3 |
 | `lane_enable` | in | 3 | LANE_ENABLE, for OPEN and STATUS |
 | `tx_grant` | out | 1 | one-cycle pulse: the host's TXCREDIT full grant was taken |
-| `status_sent` | out | 1 | one-cycle pulse: the last STATUS word was handed over |
 | `protocol_loss`, `protocol_cause` | out | 1, 4 | loss request (13, 14 or 15), held high until `link_loss` |
 | `lane_object_valid`, `_ready`, `_length`, `_abort` | out, in, out, out | 3, 3, 3 x 21, 3 | object starts and aborts to the lanes |
 | `lane_in_valid`, `_ready`, `_byte` | out, in, out | 3, 3, 3 x 8 | object bytes to the lanes |

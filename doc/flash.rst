@@ -48,7 +48,7 @@ no register file behind it and answers every other address with 0.
    =========  ========  ==========  ========================================================================
 
 The board controller tells the two images apart by ID bit 15. For example, a read of address 0x00 returns the MISO
-bytes ``00 00 5A 53 80 10`` from the golden image and ``00 00 5A 53 00 10`` from the product image.
+bytes ``00 00 5A 53 80 10`` from the golden image and ``00 00 5A 53 00 11`` from the product image.
 
 Pins
 ~~~~

@@ -151,7 +151,8 @@ therefore declares a loss of word alignment in these cases:
 
 Otherwise a header that fails is a framing error and a CRC word that does not
 match is a CRC error. A damaged idle word of a type other than 0xC, with good
-idle words after it, is a framing error.
+idle words after it, is a framing error, except types 0x2 and 0x4, which read
+as a DATA or TXCREDIT header whose CRC word then fails, a CRC error.
 
 Packets
 ~~~~~~~
@@ -559,6 +560,10 @@ Protocol errors
      - Loss of the link (cause 15). A host that keeps to its credits cannot
        cause it.
 
+The bytes of an object ended with reason 4, 5 or 6 that are still in the lane
+input FIFO are drained without reaching the lane, so LANEn_IN_BYTES does not
+count them, and their credits come back in order.
+
 A discarded DATA packet still takes one entry in its lane's input FIFO, an
 entry with no bytes, so that its credit comes back in order with the others
 and the host's view of the input slots stays right.
@@ -573,7 +578,8 @@ error the card drops every packet until the loss it declared takes effect.
 The END aborts sent after training all carry reason 1, even for a frame that
 was already marked with another reason. A frame that a lane aborts on its
 own sends its partial DATA before the END abort. The last word of every frame
-is padded with zero bytes.
+is padded with zero bytes, and the partial DATA of a frame that ends with
+abort may end with a whole word of them.
 
 A lane is not started on a new object while four of its frames are still
 draining, because frames waiting in the output FIFO for transmit credit have
@@ -844,7 +850,8 @@ epoch has been queued.
        sequence has run. A loss that comes while the transmit side is still
        held from an earlier one does not stop it again.
    * - core
-     - Loss (cause 10)
+     - Loss (cause 10). The rx and tx domains stay in reset while the core
+       is held.
      - epoch, rx, tx and osc counters
      - The dispatcher, lanes and merger start empty. Both FIFOs to and from
        the core domain are not ready. The frame table is empty, so no END
@@ -1401,8 +1408,9 @@ forwarded clock is lost. Inputs pass through two-flop synchronizers on osc and o
                      domain in reset until the PLL locks, then releases each through its   (PLL lock within 50 us, assumed). Not needed after configuration, which
                      own synchronizer.                                                     starts every domain in reset by itself.
    sb_link_reset_n   Low is a loss of the link, with the outcome the link sections give.   Sampled on osc through two flops, taken as low after 6 equal samples and
-                     Training starts again after release.                                  as released after 16, so a pulse under 50 ns may be missed. The host
-                                                                                           bridge holds it for at least 1 us (assumed).
+                     Training starts again after release. A pulse that starts during a     as released after 16, so a pulse under 50 ns may be missed. The host
+                     board reset is no loss of its own, even if it ends after the          bridge holds it for at least 1 us (assumed).
+                     release.
    sb_rx_trained     High while the card's receiver is trained, low in reset and from any  Falls within 100 ns of sb_link_reset_n falling and within 2.1 us of
                      loss of the link until training ends.                                 the last rx_clk edge when the forwarded clock stops.
    sb_link_up        High while both directions are trained and the STATUS packet of the   Falls with sb_rx_trained on those two events.
@@ -1521,7 +1529,8 @@ Registers
 ---------
 
 Every register is 32 bits wide and lives in the ctrl domain unless its row says otherwise. RO registers ignore
-writes. A W1C bit clears when 1 is written to it. Addresses not listed read 0 and ignore writes.
+writes. A W1C bit clears when 1 is written to it. Addresses not listed read 0 and ignore writes. Bits that a
+register's row does not list read 0 and ignore writes.
 
 .. table:: Register map
 
@@ -1592,13 +1601,15 @@ configuration and after every ctrl reset.
 Faults and interrupts
 ~~~~~~~~~~~~~~~~~~~~~
 
-FAULT is kept by the supervisor, so it survives a ctrl reset and a loss of PLL lock, and only
-``sb_board_reset_n`` or a write of 1 clears it. pll_lock_lost is set when lock falls after it has once been reached
-since configuration or the board reset. rx_clock_lost is set when the rx domain shows no activity for 2 us after the receiver has
-trained, so a host that has not started yet does not set it. config_error is set when the device's soft error
-detection block finds a flipped bit in the configuration memory. The block finds the flip but does not mend it, so
-the board controller should reload the device. It is built only if the flow can configure it, which nextpnr 0.11.1
-cannot, so config_error reads 0 (the specification's memory protection section).
+FAULT is kept by the supervisor, so it survives a ctrl reset and a loss of PLL lock, and only ``sb_board_reset_n``
+or a write of 1 clears it. pll_lock_lost is set when lock falls after it has once been reached since configuration
+or the board reset. rx_clock_lost is set when the rx domain shows no activity for 2 us after the receiver has
+trained, so a host that has not started yet does not set it. A stop that begins while the receiver is not trained,
+during training or before the first training, is neither a loss nor a fault, and training resumes when the clock
+returns. config_error is set when the device's soft error detection block finds a flipped bit in the configuration
+memory. The block finds the flip but does not mend it, so the board controller should reload the device. It is built
+only if the flow can configure it, which nextpnr 0.11.1 cannot, so config_error reads 0 (the specification's memory
+protection section).
 
 IRQ_STATUS bit 0 reads 1 while any FAULT bit is set and clears with FAULT. Bits 1 and 2 are set when LINK_STATUS
 link_up falls and rises, and bit 3 at every memory error that MEMORY_ERRORS counts. IRQ_ENABLE starts at 0x1, so a
@@ -1705,13 +1716,16 @@ The counters count exactly the following events.
                      order of the loss of the link section when several come in one cycle. The sixteen fields add up
                      to LINK_LOSSES modulo 2**16 in any one snapshot, and the fields of cause 0 and 12 stay 0.
    RX_ERRORS         Every loss counted under cause 3, 4, 5 or 6, except a memory error.
+   LANEn_OBJECTS     Every END of lane n with good status, as the merger queues it for the link.
+   LANEn_ABORTS      Every END of lane n with abort status, as the merger queues it, refused OPENs and the END aborts
+                     after training included. A frame that only the STATUS ends is not counted.
    ================  ================================================================================================
 
 A domain answers a snapshot only while it is out of reset and its clock runs. The rx and tx domains are held in
-reset for a short time at every loss and for as long as their soft reset bit or sb_link_reset_n holds them, so a
-snapshot then sets their stale bits, and RX_PACKETS and TX_PACKETS keep the values of the last answered snapshot.
-A soft rx reset alone holds only the transmitter's link logic, not the tx domain, so only the rx stale bit is set.
-The counts themselves carry on from where they were when the domain leaves reset.
+reset for a short time at every loss and for as long as their own soft reset bit, the core's soft reset bit or
+sb_link_reset_n holds them, so a snapshot then sets their stale bits, and RX_PACKETS and TX_PACKETS keep the values
+of the last answered snapshot. A soft rx reset alone holds only the transmitter's link logic, not the tx domain, so
+only the rx stale bit is set. The counts themselves carry on from where they were when the domain leaves reset.
 
 When requests meet
 ~~~~~~~~~~~~~~~~~~

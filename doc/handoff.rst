@@ -107,7 +107,8 @@ and core wait until the PLL has been locked for 1,024 oscillator cycles (10.24 u
 start sequence, and rx waits for the forwarded clock and its own start sequence. The core reset's last synchronizer
 stage is built four times, one flop for each lane and one for the rest of the core domain, because a single flop
 left 5.6 ns of wire before the farthest lane's logic (``runs/2026-12-20-full-pnr-9.md``). Each asynchronous FIFO, snapshot
-and pulse crossing has its own pair of reset synchronizers, one per side. The specification's Resets and Power-up
+and pulse crossing has its own pair of reset synchronizers, one per side, and each side of a FIFO takes its
+synchronizer's output through two more flops and uses it as a synchronous reset. The specification's Resets and Power-up
 sections give what each reset does and the order after configuration. The generated table lists every reset
 synchronizer of the routed design with the pins it drives. The release from each synchronizer is a path inside its
 own clock, so it is part of that clock's Fmax.

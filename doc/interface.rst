@@ -1603,13 +1603,17 @@ Faults and interrupts
 
 FAULT is kept by the supervisor, so it survives a ctrl reset and a loss of PLL lock, and only ``sb_board_reset_n``
 or a write of 1 clears it. pll_lock_lost is set when lock falls after it has once been reached since configuration
-or the board reset. rx_clock_lost is set when the rx domain shows no activity for 2 us after the receiver has
-trained, so a host that has not started yet does not set it. A stop that begins while the receiver is not trained,
-during training or before the first training, is neither a loss nor a fault, and training resumes when the clock
-returns. config_error is set when the device's soft error detection block finds a flipped bit in the configuration
-memory. The block finds the flip but does not mend it, so the board controller should reload the device. It is built
-only if the flow can configure it, which nextpnr 0.11.1 cannot, so config_error reads 0 (the specification's memory
-protection section).
+or the board reset. rx_clock_lost is set when the rx domain shows no activity for 2 us after activity seen while the
+receiver was trained, so a host that has not started yet does not set it. This holds when another loss comes first
+during the stop, for example the receive watchdog, which resets the receiver. The stop is then counted under cause 1
+as well, while the STATUS reports the first loss. The receive edge clock start sequence, which stops the card's own
+receive clock, begins only while the forwarded clock runs with no gap of 16 oscillator cycles in its last 32
+toggles, so the monitor always watches the forwarded clock itself. A stop that begins while the receiver is not
+trained, during training or before the first training, is neither a loss nor a fault, and training resumes when the
+clock returns. config_error is set when the device's soft error detection block finds a flipped bit in the
+configuration memory. The block finds the flip but does not mend it, so the board controller should reload the
+device. It is built only if the flow can configure it, which nextpnr 0.11.1 cannot, so config_error reads 0 (the
+specification's memory protection section).
 
 IRQ_STATUS bit 0 reads 1 while any FAULT bit is set and clears with FAULT. Bits 1 and 2 are set when LINK_STATUS
 link_up falls and rises, and bit 3 at every memory error that MEMORY_ERRORS counts. IRQ_ENABLE starts at 0x1, so a

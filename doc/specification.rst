@@ -66,7 +66,10 @@ with one pointer cleared and the other kept, and the first word read after the r
 after it. Every reset must last at least four cycles of the slower clock, so that both sides are in reset before
 either leaves it, and every reset in the slice lasts far longer (a loss holds the link for 16 oscillator cycles).
 No port accepts a transfer while its own side is in reset, and a transfer offered in the first cycle after release
-is accepted normally.
+is accepted normally. The pulse and snapshot crossings take their joint resets the same way and keep the same
+minimum length. A pulse taken in the cycles before the source side stops may still come out or be lost, but no pulse
+is ever made up, a snapshot is always one value the source held, and a pending snapshot request is sent again once
+both sides run.
 
 Power-up
 ~~~~~~~~
@@ -94,7 +97,8 @@ REGSET cannot hold both.
            pairs and ``tx_clk_p`` are low until then, with the gearboxes held in reset.
    rx      Held until the forwarded clock is present (32 toggles of the divided receive clock, none more than
            16 oscillator cycles apart) and the PLL is locked, then released after the receive edge clock start
-           sequence. Training starts in the first rx cycle after the release.
+           sequence. The sequence begins only while the last 32 toggles came with no such gap, at every release.
+           Training starts in the first rx cycle after the release.
    ======  ========================================================================================================
 
 Configuration is not a loss of the link. LINK_LOSSES stays 0, the first STATUS carries epoch 0 and cause 0 unless a
@@ -109,7 +113,10 @@ gives the simulator no reset edge, so an asynchronous reset acts only from the d
 that carry a level into the oscillator domain from a domain whose clock may not run yet (the receive clock monitor,
 the trained and link-up flags, the receiver's error report and the register bits the supervisor reads) are
 therefore declared at their reset values too, and so are the transmit word and the MISO flop, which the pins see
-before their domain's first edge.
+before their domain's first edge. A flip-flop without a reset must not move at that first edge either, because the
+flops it reads have not yet taken their reset values. The supervisor's epoch, cause, cause-open and first-release
+flags therefore move only once a flop released after reset_osc (osc_running) is set, and a lane's object
+generation does not move while its reset is high.
 
 Frame format
 ------------
@@ -166,7 +173,8 @@ With these rules every object starts with no valid head, which is what the model
 bound alone already keeps an older object out of the frame. A match at distance d <= p means the bytes at p - d
 equal those at p, and p - d was inserted by the current object under the same hash, so the head of p cannot be left
 from an earlier object. The generations therefore cannot be seen at the outputs, and the match finder's
-simulation-only checks are what cover them.
+simulation-only checks are what cover them. The checks judge only the pipeline stages that hold a position taken
+since the last flush or reset, because the others hold whatever the simulation started with.
 
 Note the hazard between the scrubber and the insert. When both touch the same head, the insert wins, because the
 scrubber must never clear an entry of the current generation. The insert is a read-before-write on one port in a

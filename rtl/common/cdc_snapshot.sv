@@ -3,8 +3,8 @@
 // its clock edges into a holding register and acknowledges, and the target then
 // loads snapshot from the holding register, which stays still until the next
 // request. ready returns only with a fresh snapshot. A reset of either side
-// cancels the handshake in flight, and a request still pending is sent again
-// once both sides run. The snapshot register has no reset, so a reset of either
+// cancels the handshake in flight, each side taking it on its own clock as in
+// cdc_fifo, and a request still pending is sent again once both sides run. The snapshot register has no reset, so a reset of either
 // domain leaves the last snapshot alone.
 module cdc_snapshot #(
   parameter int WIDTH = 32
@@ -20,8 +20,11 @@ module cdc_snapshot #(
   output logic [WIDTH-1:0] snapshot
 );
 
-  // Joint reset of the handshake, released on each side by its own clock
+  // Joint reset of the handshake, taken by each side through a reset synchronizer and
+  // two more flops
   logic joint_reset;
+  logic source_reset_caught;
+  logic target_reset_caught;
   logic source_side_reset;
   logic target_side_reset;
 
@@ -30,14 +33,30 @@ module cdc_snapshot #(
   reset_sync source_reset_sync (
     .clk(source_clk),
     .reset_in(joint_reset),
-    .reset_out(source_side_reset)
+    .reset_out(source_reset_caught)
   );
 
   reset_sync target_reset_sync (
     .clk(target_clk),
     .reset_in(joint_reset),
-    .reset_out(target_side_reset)
+    .reset_out(target_reset_caught)
   );
+
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] source_reset_stages = '1;
+  logic [1:0] target_reset_stages = '1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge source_clk) begin
+    source_reset_stages <= {source_reset_stages[0], source_reset_caught};
+  end
+
+  always_ff @(posedge target_clk) begin
+    target_reset_stages <= {target_reset_stages[0], target_reset_caught};
+  end
+
+  assign source_side_reset = source_reset_stages[1];
+  assign target_side_reset = target_reset_stages[1];
 
   logic             pending;
   logic             request_toggle;
@@ -48,12 +67,21 @@ module cdc_snapshot #(
   logic             answer;
   logic [WIDTH-1:0] hold;
 
-  // Target side: the pending request survives a reset of the source
+  // Target side: the pending request survives a reset of the source. Its own reset passes
+  // two flops too, so ready changes only at a target edge.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] pending_reset_stages = '1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge target_clk) begin
+    pending_reset_stages <= {pending_reset_stages[0], target_reset};
+  end
+
   assign ready  = !pending;
   assign answer = acknowledge_at_target != acknowledge_seen;
 
-  always_ff @(posedge target_clk or posedge target_reset) begin
-    if (target_reset) begin
+  always_ff @(posedge target_clk) begin
+    if (pending_reset_stages[1]) begin
       pending <= 1'b0;
     end else if (request && !pending) begin
       pending <= 1'b1;
@@ -62,7 +90,7 @@ module cdc_snapshot #(
     end
   end
 
-  always_ff @(posedge target_clk or posedge target_side_reset) begin
+  always_ff @(posedge target_clk) begin
     if (target_side_reset) begin
       request_toggle   <= 1'b0;
       acknowledge_seen <= 1'b0;
@@ -83,7 +111,9 @@ module cdc_snapshot #(
     end
   end
 
-  cdc_sync acknowledge_crossing (
+  cdc_sync #(
+    .SYNC_RESET(1'b1)
+  ) acknowledge_crossing (
     .clk(target_clk),
     .reset(target_side_reset),
     .d(acknowledge_toggle),
@@ -91,14 +121,16 @@ module cdc_snapshot #(
   );
 
   // Source side
-  cdc_sync request_crossing (
+  cdc_sync #(
+    .SYNC_RESET(1'b1)
+  ) request_crossing (
     .clk(source_clk),
     .reset(source_side_reset),
     .d(request_toggle),
     .q(request_at_source)
   );
 
-  always_ff @(posedge source_clk or posedge source_side_reset) begin
+  always_ff @(posedge source_clk) begin
     if (source_side_reset) begin
       acknowledge_toggle <= 1'b0;
     end else begin

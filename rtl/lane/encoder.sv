@@ -388,12 +388,18 @@ module encoder #(
   );
 
 `ifndef SYNTHESIS
-  // input ranges that keep a sequence within 64 bits
-  logic check_valid;
+  // Input ranges that keep a sequence within 64 bits. The check waits 32 cycles from the start of the
+  // simulation, because until the lane's reset state has reached it the tag pipeline, which has no reset,
+  // holds the simulator's start values.
+  logic        check_valid;
+  int unsigned cycles_since_start;
 
-  assign check_valid = issued_tag[3] && !issued_tag[0];
+  initial cycles_since_start = 0;
+
+  assign check_valid = issued_tag[3] && !issued_tag[0] && cycles_since_start >= 32;
 
   always_ff @(posedge clk) begin
+    if (cycles_since_start < 32) cycles_since_start <= cycles_since_start + 1;
     if (check_valid && (match_length < 14'd3 || match_length > 14'd8194 || offset_value == 15'd0))
       $error("sequence out of range: ll %0d ml %0d ov %0d", literal_length, match_length, offset_value);
   end

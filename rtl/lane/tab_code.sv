@@ -481,12 +481,19 @@ module tab_code #(
   );
 
 `ifndef SYNTHESIS
-  // the products of an FSE table stay below 2**21, and the counts never pass the table size
+  // The products of an FSE table stay below 2**21, and the counts never pass the table size. The checks wait 32
+  // cycles from the start of the simulation, because until the table builder's reset state has reached them the
+  // flags they read, which have no reset, hold the simulator's start values.
+  int unsigned cycles_since_start;
+
+  initial cycles_since_start = 0;
+
   always_ff @(posedge clk) begin
-    if (product_valid && product_pass == PASS_NORMALIZE && product_kept && present > 6'd1 &&
-        product[26:21] != 6'd0)
+    if (cycles_since_start < 32) cycles_since_start <= cycles_since_start + 1;
+    if (cycles_since_start >= 32 && product_valid && product_pass == PASS_NORMALIZE && product_kept &&
+        present > 6'd1 && product[26:21] != 6'd0)
       $error("normalization product out of range: %0d", product);
-    if (fix_last && present > 6'd1 && remaining[10])
+    if (cycles_since_start >= 32 && fix_last && present > 6'd1 && remaining[10])
       $error("normalized counts sum to more than the table size %0d", table_size);
   end
 `endif

@@ -414,11 +414,14 @@ module host_link
 
   // Transmit FIFO from the core domain, with a count of whole packets beside it.
   // The count and the FIFO share one reset rule: either side's reset clears both
-  // sides, and each side is released by its own clock.
+  // sides, each taking it on its own clock through the same stages as the FIFO's, so
+  // the count and the FIFO enter and leave reset in the same cycles.
   logic        tx_fifo_valid;
   logic        tx_fifo_ready;
   logic [32:0] tx_fifo_word;
   logic        count_joint_reset;
+  logic        count_write_caught;
+  logic        count_read_caught;
   logic        count_write_reset;
   logic        count_read_reset;
   logic [7:0]  packets_written;
@@ -451,18 +454,34 @@ module host_link
   reset_sync count_write_reset_sync (
     .clk(clk_core),
     .reset_in(count_joint_reset),
-    .reset_out(count_write_reset)
+    .reset_out(count_write_caught)
   );
 
   reset_sync count_read_reset_sync (
     .clk(clk_tx),
     .reset_in(count_joint_reset),
-    .reset_out(count_read_reset)
+    .reset_out(count_read_caught)
   );
+
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] count_write_stages = '1;
+  logic [1:0] count_read_stages  = '1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_core) begin
+    count_write_stages <= {count_write_stages[0], count_write_caught};
+  end
+
+  always_ff @(posedge clk_tx) begin
+    count_read_stages <= {count_read_stages[0], count_read_caught};
+  end
+
+  assign count_write_reset = count_write_stages[1];
+  assign count_read_reset  = count_read_stages[1];
 
   // The count moves one core cycle after the last word, so the word has reached the
   // read side before the count does
-  always_ff @(posedge clk_core or posedge count_write_reset) begin
+  always_ff @(posedge clk_core) begin
     if (count_write_reset) begin
       last_written         <= 1'b0;
       packets_written      <= '0;
@@ -477,14 +496,14 @@ module host_link
   end
 
   cdc_sync #(
-    .WIDTH(8)
+    .WIDTH(8),
+    .SYNC_RESET(1'b1)
   ) packet_count_crossing (
     .clk(clk_tx),
     .reset(count_read_reset),
     .d(packets_written_gray),
     .q(packets_written_gray_at_tx)
   );
-
 
   // Two words held in fabric flops in front of the framer, because the block RAM's
   // clock to output leaves too little of the tx cycle for any logic after it. The
@@ -528,7 +547,7 @@ module host_link
   // its successor, so the comparison sees no adder.
   logic [7:0] packets_started_next;
 
-  always_ff @(posedge clk_tx or posedge count_read_reset) begin
+  always_ff @(posedge clk_tx) begin
     if (count_read_reset) begin
       packets_written_at_tx <= '0;
       packets_started       <= '0;

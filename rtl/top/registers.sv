@@ -341,12 +341,22 @@ module registers (
     end
   end
 
-  // Holding registers count as loaded once their domain answers after a board reset
+  // Holding registers count as loaded once their domain answers after a board reset. The flags
+  // they read are cleared by the ctrl reset through two flops, so that they change only at
+  // clock edges, because holding_valid lives on across that reset.
   logic [3:0] holding_valid;
   logic [3:0] awaiting;
 
-  always_ff @(posedge clk_ctrl or posedge reset_ctrl) begin
-    if (reset_ctrl) begin
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] awaiting_reset_stages = '1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_ctrl) begin
+    awaiting_reset_stages <= {awaiting_reset_stages[0], reset_ctrl};
+  end
+
+  always_ff @(posedge clk_ctrl) begin
+    if (awaiting_reset_stages[1]) begin
       awaiting <= '0;
     end else begin
       awaiting <= (awaiting | (snapshot_start ? snapshot_ready : 4'h0)) & ~(awaiting & snapshot_ready);

@@ -10,11 +10,11 @@ PYTEST = $(PYTHON) -m pytest -p no:cacheprovider -q
 # other testbench has a build folder of its own, so they run side by side, the top level first because it is longest.
 UNIT_TBS = top $(filter-out netlist top,$(notdir $(patsubst %/Makefile,%,$(wildcard tb/*/Makefile))))
 
-.PHONY: test lint pytest unit-tbs constraints planted synth slow model ratios ratios-check backend-size ooc \
-  link-timing full golden flash hold-demo crossings handoff rate-pins reach sed-check top-full card-model \
+.PHONY: test lint pytest unit-tbs constraints planted synth reset-paths slow model ratios ratios-check backend-size \
+  ooc link-timing full golden flash hold-demo crossings handoff rate-pins reach sed-check top-full card-model \
   registers-plants link-plants rate-full netlist same-address coverage coverage-full release clean
 
-test: synth tb-top planted lint constraints pytest unit-tbs
+test: synth reset-paths tb-top planted lint constraints pytest unit-tbs
 	@echo "make test: all stages passed"
 
 lint:
@@ -36,6 +36,10 @@ planted:
 
 synth:
 	bash syn/full/run.sh --pack-only
+
+# on the netlist that synth packs, so it waits for synth under make -j
+reset-paths: synth
+	$(PYTHON) scripts/reset_paths.py --out $(BUILD)/reset_paths/full_pack.md $(BUILD)/full_pack/seed1/routed.json
 
 slow:
 	$(PYTEST) -m slow tests
@@ -68,7 +72,7 @@ full:
 hold-demo:
 	bash syn/hold_demo/run.sh
 
-# on the committed seed of the whole-design run
+# on the committed seed of the whole-design run, with the reset paths of the same netlist
 crossings: full
 	$(PYTHON) scripts/crossings.py --out $(BUILD)/crossings/full_seed1.md $(BUILD)/full/seed1/routed.json
 	$(PYTHON) scripts/io_timing.py --out $(BUILD)/crossings/io_seed1.md $(BUILD)/full/seed1/routed.json
@@ -93,15 +97,20 @@ RUN_NAME ?= the release run
 HANDOFF_PICTURE ?= runs/release-placement.png
 
 # The hand-off runs the crossing listing and the pad timing itself and writes the interface budgets from them.
-# It fails here when a crossing group failed.
+# The reset-path result goes into its summary as the last line. It fails here when a crossing group or a reset
+# path failed.
 handoff: full
 	cp $(BUILD)/full/placement.png $(HANDOFF_PICTURE)
 	@mkdir -p $(BUILD)/handoff
 	$(PYTHON) scripts/handoff_figures.py --run $(BUILD)/full --commit $$(git rev-parse --short HEAD) \
 	  --name "$(RUN_NAME)" --picture $(HANDOFF_PICTURE) > $(BUILD)/handoff/summary.txt
+	$(PYTHON) scripts/reset_paths.py --out $(BUILD)/handoff/reset_paths.md $(BUILD)/full/seed1/routed.json \
+	  | tail -n 1 >> $(BUILD)/handoff/summary.txt
 	@cat $(BUILD)/handoff/summary.txt
 	@grep -q "crossing groups (0 failed, 0 synchronizers missing)" $(BUILD)/handoff/summary.txt || \
 	  { echo "handoff: a crossing group failed, a synchronizer is missing or no crossing count was printed"; exit 1; }
+	@grep -q "^reset paths: 0 failed groups," $(BUILD)/handoff/summary.txt || \
+	  { echo "handoff: a reset path failed or the reset-path check printed no result"; exit 1; }
 
 reach:
 	bash syn/reach/run.sh

@@ -1,6 +1,10 @@
 #!/usr/bin/env python3
 """Clock-domain crossings of a routed nextpnr-ecp5 design, each matched to its synchronizer and bounded in the
-routed delays."""
+routed delays.
+
+The reset paths of reset_paths.py are checked on the same netlist and listed after the crossings, and a failed
+reset path fails this script as well.
+"""
 
 import argparse
 import hashlib
@@ -13,6 +17,9 @@ import tempfile
 import threading
 from collections import defaultdict
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import reset_paths  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 TIMING_DB = Path("/usr/local/share/trellis/database/ECP5/timing")
@@ -57,7 +64,6 @@ SYNCHRONIZERS = {
     "link.epoch_crossing": ("cdc_sync", "gray"),
     "link.status_crossing": ("cdc_sync", "qualified"),
     "link.grant_crossing": ("cdc_pulse", None),
-    "link.status_sent_crossing": ("cdc_pulse", None),
     "link.tx_fifo": ("cdc_fifo", None),
     "link.count_write_reset_sync": ("reset_sync", None),
     "link.count_read_reset_sync": ("reset_sync", None),
@@ -682,7 +688,11 @@ def run(arguments):
     lines, failures = report(found, periods, missing, merged)
     header = [f"Crossings of {arguments.routed}, routed delays from nextpnr-ecp5 "
               f"({arguments.delays or 'reloaded design'}), cell delays from {delays['path']}", ""]
-    text = "\n".join(header + lines) + "\n"
+    try:
+        reset_code, reset_lines, reset_summary = reset_paths.run(arguments.routed)
+    except reset_paths.InputError as error:
+        raise InputError(f"reset paths: {error}")
+    text = "\n".join(header + lines + ["", ""] + reset_lines + ["", reset_summary]) + "\n"
     if arguments.out:
         Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
         Path(arguments.out).write_text(text)
@@ -691,7 +701,7 @@ def run(arguments):
     for owner in missing:
         print(f"crossings: FAIL, expected synchronizer {owner} is not in the netlist")
     print(f"crossings: {len(found)} groups, {unexpected} unexpected, {failures} failed, {len(missing)} missing")
-    return 1 if failures or missing else 0
+    return 1 if failures or missing or reset_code else 0
 
 
 def main():

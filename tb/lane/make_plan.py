@@ -75,6 +75,17 @@ RUNS = {
     ],
 }
 
+# The first object of a lane in a process of its own with random initial values, once right after power-up
+# and once after a core reset that follows 50 us without traffic and is followed by 50 us idle (3,750 cycles
+# of the 75 MHz core clock each). The mode is on, as after a register reset.
+FIRST_OBJECTS = [("text_4k", 100, 100), ("text_8193", 70, 100), ("text_16385", 100, 40),
+                 ("random_4k", 100, 100), ("random_8193", 100, 60), ("random_16385", 80, 100)]
+CORE_RESET = (3750, 3750)
+RUNS["random_init"] = ([(f"power_up_{name}", [(name, None, inputs, outputs, ON)])
+                        for name, inputs, outputs in FIRST_OBJECTS] +
+                       [(f"core_reset_{name}", [(name, None, inputs, outputs, ON)])
+                        for name, inputs, outputs in FIRST_OBJECTS])
+
 # Objects whose frame must differ between the two modes, so that a frame coded in the wrong mode shows
 SENSITIVE = ("text_64k", "logs_64k", "text_16385")
 
@@ -148,10 +159,12 @@ def main():
     folder = args.out.parent / "objects"
     folder.mkdir(parents=True, exist_ok=True)
     written = {}
-    lines = []
+    lines = ["initial random"] if args.set == "random_init" else []
     corrupted = False
     for run, objects in RUNS[args.set]:
         lines.append(f"run {run}")
+        if run.startswith("core_reset_"):
+            lines.append(f"reset {CORE_RESET[0]} {CORE_RESET[1]}")
         for name, abort_after, input_percent, output_percent, mode, *flags in objects:
             key = f"{name}.{mode}"
             if key not in written:

@@ -65,8 +65,11 @@ def main():
         result = subprocess.run(["bash", str(tree / "tb" / "lane" / "run.sh"), "ci"], cwd=tree,
                                 capture_output=True, text=True)
         (tree / "run.log").write_text(result.stdout + result.stderr)
+        # Only the CI set judges a mutant. The random-initialization runs after it print RTL check messages of
+        # their own, which must not count as a catch.
         messages = (expected,) if isinstance(expected, str) else expected
-        caught = result.returncode != 0 and any(message in result.stdout + result.stderr for message in messages)
+        output = (result.stdout + result.stderr).split("make_plan: random_init")[0]
+        caught = result.returncode != 0 and any(message in output for message in messages)
         print(f"mutant {index} ({name}): {'caught' if caught else 'NOT CAUGHT'} (exit {result.returncode})")
         failures += not caught
     return 1 if failures else 0

@@ -1,6 +1,6 @@
 #!/bin/bash
-# Lane testbench: build, run the chosen object set (ci by default), then a run on a wrong
-# expectation that must fail.
+# Lane testbench: build, run the chosen object set (ci by default) and a run on a wrong expectation that
+# must fail, then the first objects with random initial values (ci, full and random_init).
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -20,6 +20,20 @@ sources="$rtl/ring_pkg.sv $rtl/xxh64_pkg.sv $root/rtl/common/sync_fifo.sv $root/
 verilator --cc --exe --build -j 3 -O2 --x-assign unique --x-initial unique -Wno-fatal \
   --top-module tb_lane_top -Mdir "$out/obj" $sources "$here/tb_lane_top.sv" "$here/tb_lane.cpp" \
   > "$out/verilator.log" 2>&1 || { tail -40 "$out/verilator.log"; exit 1; }
+
+# First objects after power-up and after a core reset, each run and seed in a process of its own. Takes the
+# number of seeds and then the options of random_init.py.
+random_init() {
+  mkdir -p "$out/random_init"
+  python3 "$here/make_plan.py" random_init "$out/random_init/plan.txt"
+  python3 "$here/random_init.py" "$out/obj/Vtb_lane_top" "$out/random_init/plan.txt" \
+    "$out/random_init/$set_name" --seeds "$@"
+}
+
+if [ "$set_name" = random_init ]; then
+  random_init 64 --every-object --jobs 3
+  exit 0
+fi
 
 # recode pass alone, against the model's offset rules, and once on a wrong expectation
 verilator --cc --exe --build -j 3 -O2 -Wno-fatal --top-module tb_recode_top -Mdir "$out/recode" \
@@ -49,3 +63,8 @@ if [ "$status" -ne 1 ] || ! grep -q "^FAIL" "$out/$set_name/must_fail.txt"; then
   exit 1
 fi
 echo "wrong expectation caught: $(grep -m 1 '^FAIL' "$out/$set_name/must_fail.txt")"
+
+case "$set_name" in
+  ci) random_init 12 ;;
+  full) random_init 64 --every-object --jobs 3 ;;
+esac

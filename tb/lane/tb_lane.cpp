@@ -48,19 +48,46 @@ bool read_file(const std::string& path, std::vector<uint8_t>& bytes) {
   return true;
 }
 
-bool load(const char* path, std::vector<Object>& objects) {
+struct Plan {
+  std::vector<Object> objects;
+  bool random_initial = false;
+  long reset_after = -1;  // a core reset this many cycles after the power-up reset
+  long idle_after = 0;    // and this many idle cycles after it
+};
+
+bool load(const char* path, const std::string& only, Plan& plan) {
+  std::vector<Object>& objects = plan.objects;
   std::ifstream file(path);
   if (!file) {
     std::fprintf(stderr, "tb_lane: cannot open %s\n", path);
     return false;
   }
   std::string line, run;
+  bool skip = false;
   while (std::getline(file, line)) {
     std::istringstream fields(line);
     std::string kind;
     fields >> kind;
     if (kind == "run") {
       fields >> run;
+      skip = !only.empty() && run != only;
+    } else if (kind == "initial") {
+      std::string value;
+      fields >> value;
+      if (!fields || value != "random" || !run.empty()) {
+        std::fprintf(stderr, "tb_lane: bad line: %s\n", line.c_str());
+        return false;
+      }
+      plan.random_initial = true;
+    } else if (skip && (kind == "object" || kind == "reset")) {
+      continue;
+    } else if (kind == "reset") {
+      // The testbench resets the lane only at power-up and here, so a core reset can only open the process.
+      fields >> plan.reset_after >> plan.idle_after;
+      if (!fields || run.empty() || !objects.empty() || plan.reset_after < 0 || plan.idle_after < 0) {
+        std::fprintf(stderr, "tb_lane: bad line or not the first run: %s\n", line.c_str());
+        return false;
+      }
     } else if (kind == "object") {
       Object object;
       std::string data_path, expected_path, abort;
@@ -90,7 +117,7 @@ bool load(const char* path, std::vector<Object>& objects) {
     }
   }
   if (objects.empty()) {
-    std::fprintf(stderr, "tb_lane: no objects in %s\n", path);
+    std::fprintf(stderr, "tb_lane: no objects in %s%s%s\n", path, only.empty() ? "" : " for run ", only.c_str());
     return false;
   }
   return true;
@@ -99,25 +126,54 @@ bool load(const char* path, std::vector<Object>& objects) {
 }  // namespace
 
 int main(int argc, char** argv) {
-  if (argc < 2) {
-    std::fprintf(stderr, "usage: tb_lane PLAN [SEED]\n");
+  // positional arguments first, the simulator's plusargs after them
+  std::vector<std::string> positional;
+  for (int i = 1; i < argc; i++)
+    if (argv[i][0] != '+') positional.push_back(argv[i]);
+  if (positional.empty() || positional.size() > 3) {
+    std::fprintf(stderr, "usage: tb_lane PLAN [SEED [RUN]] [+verilator+...]\n");
     return 2;
   }
-  std::vector<Object> objects;
-  if (!load(argv[1], objects)) return 2;
-  unsigned seed = argc > 2 ? static_cast<unsigned>(std::strtoul(argv[2], nullptr, 10)) : 1;
+  Plan plan;
+  if (!load(positional[0].c_str(), positional.size() > 2 ? positional[2] : "", plan)) return 2;
+  std::vector<Object>& objects = plan.objects;
+  unsigned seed = positional.size() > 1 ? static_cast<unsigned>(std::strtoul(positional[1].c_str(), nullptr, 10)) : 1;
   std::mt19937 random(seed);
   auto chance = [&](int percent) { return static_cast<int>(random() % 100) < percent; };
 
   Verilated::commandArgs(argc, argv);
   Vtb_lane_top top;
+  VerilatedContext& context = *top.contextp();
   uint64_t cycle = 0;
+  uint64_t release = 0;   // cycle of the last reset release
+  uint64_t started_at = 0;
+  bool any_start = false;
+  int errors_seen = 0;
+  int failures = 0;
+
+  // Simulation time runs at the 75 MHz core clock in picoseconds, so the RTL's messages carry real times.
+  // With +verilator+error+limit raised, a failed RTL check does not stop the run, and every one is counted
+  // here instead.
   auto tick = [&]() {
+    context.time((cycle + 1) * 40000 / 3);
     top.clk = 1;
     top.eval();
+    context.time((cycle + 1) * 40000 / 3 + 20000 / 3);
     top.clk = 0;
     top.eval();
     cycle++;
+    if (context.errorCount() > errors_seen) {
+      errors_seen = context.errorCount();
+      std::printf("FAIL: RTL check failed at cycle %llu (", static_cast<unsigned long long>(cycle));
+      if (top.reset)
+        std::printf("in reset");
+      else
+        std::printf("%.2f us after the reset release", (cycle - release) / 75.0);
+      if (any_start)
+        std::printf(", %llu cycles after the last object start", static_cast<unsigned long long>(cycle - started_at));
+      std::printf(")\n");
+      failures++;
+    }
   };
 
   top.clk = 0;
@@ -128,8 +184,36 @@ int main(int argc, char** argv) {
   top.in_valid = 0;
   top.out_ready = 0;
   top.eval();
+
+  // The power-up word is a testbench register without reset or initial value, so it is zero only when
+  // the simulator kept its initial values at zero, or with a chance of one in 2**32.
+  if (plan.random_initial) {
+    std::printf("initial values: +verilator+rand+reset+%d, +verilator+seed+%d, power-up word %08x\n",
+                context.randReset(), context.randSeed(), top.probe_power_up);
+    if (context.randReset() != 2 || context.randSeed() == 0 || top.probe_power_up == 0) {
+      std::printf("FAIL: the plan needs random initial values from a fixed seed\n");
+      return 1;
+    }
+  }
+
   for (int i = 0; i < 4; i++) tick();
   top.reset = 0;
+  release = cycle;
+
+  // core reset with no traffic before it
+  if (plan.reset_after >= 0) {
+    for (long i = 0; i < plan.reset_after; i++) tick();
+    top.reset = 1;
+    for (int i = 0; i < 4; i++) tick();
+    top.reset = 0;
+    release = cycle;
+    for (long i = 0; i < plan.idle_after; i++) tick();
+    if (top.finder_fault || top.out_valid) {
+      std::printf("FAIL: fault flag %d or output word %d while idle after the core reset\n", top.finder_fault,
+                  top.out_valid);
+      return 1;
+    }
+  }
 
   size_t feeding = 0;       // object being offered or fed
   bool started = false;     // its start was accepted
@@ -141,7 +225,6 @@ int main(int argc, char** argv) {
   uint64_t idle = 0;
   uint64_t total_in = 0, total_out = 0;
   unsigned expect_good = 0, expect_aborted = 0;
-  int failures = 0;
   std::vector<Block> blocks;
   uint64_t block_begin = 0;
   uint64_t steps[4] = {0, 0, 0, 0};
@@ -216,6 +299,8 @@ int main(int argc, char** argv) {
       started = true;
       fed = 0;
       progress = true;
+      any_start = true;
+      started_at = cycle;
       if (objects[feeding].abort_after == 0) abort_now = true;
       Object& object = objects[feeding];
       if (object.behind && feeding > 0) {
@@ -398,7 +483,7 @@ int main(int argc, char** argv) {
     std::printf("mode changed at %u of %u starts behind blocks still ahead of the back end\n", switches, behind);
   }
   if (failures) {
-    std::printf("FAIL: %d mismatches in %zu frames, %llu cycles\n", failures, objects.size(),
+    std::printf("FAIL: %d failed checks in %zu frames, %llu cycles\n", failures, objects.size(),
                 static_cast<unsigned long long>(cycle));
     return 1;
   }

@@ -37,7 +37,8 @@ module tb_lane_top (
   output logic [10:0] probe_block_sequences,
   output logic [3:0]  probe_state,
   output logic        probe_frame_begin,
-  output logic        probe_forward
+  output logic        probe_forward,
+  output logic [31:0] probe_power_up
 );
 
   lane dut (.*);
@@ -52,5 +53,12 @@ module tb_lane_top (
   assign probe_frame_begin     = dut.sequencer.entered && dut.sequencer.state == dut.sequencer.HEADER;
   assign probe_forward         = dut.histograms.write && dut.histograms.forward &&
                                  dut.histograms.forward_slot == dut.histograms.write_slot;
+
+  // holds its value from power-up, which is random only under random initialization
+  logic [31:0] power_up_word;
+
+  always_ff @(posedge clk) power_up_word <= power_up_word;
+
+  assign probe_power_up = power_up_word;
 
 endmodule

@@ -96,10 +96,11 @@ object is dropped.
 ## Testbench
 
 ```
-make -C tb/lane          # CI set, under a minute with the build
-make -C tb/lane full     # 1 MB objects, about 75 s
-make -C tb/lane rle      # raw and RLE objects only
-make -C tb/lane mutants  # planted faults, about 15 minutes
+make -C tb/lane              # CI set and 12 seeds of random initial values, under a minute with the build
+make -C tb/lane full         # 1 MB objects and 64 seeds of random initial values, about two minutes
+make -C tb/lane rle          # raw and RLE objects only
+make -C tb/lane random-init  # the 64 seeds of random initial values alone, about 25 s
+make -C tb/lane mutants      # planted faults, about 15 minutes
 ```
 
 `run.sh` writes to `build/lane/tb/`, or to the folder in `LANE_TB_OUT` when it is set.
@@ -149,6 +150,35 @@ over the cycles from the offer of its start to its last byte taken, and the cycl
 waited meanwhile. It also prints the back end's cycles per block, from the start of the block to the end of its
 emission, split into recode, tables, encode and emission, for frames without output back-pressure.
 
+### Random initial values
+
+A register without reset or initial value holds whatever the simulator starts it with until data first reaches it,
+so no check in the RTL may judge it before then. `random_init.py` runs the lane's first object in a process of its
+own with `+verilator+rand+reset+2` and `+verilator+seed+N`, on the same build (`--x-initial unique --x-assign
+unique`). The seed also drives the testbench's stalls. The objects are text and random data of 4,096, 8,193 and
+16,385 bytes in repeat-table mode, and every frame is compared with the model as in the other runs.
+
+| Form | Before the object's start |
+|---|---|
+| `power_up` | the 4-cycle reset at power-up, with the start offered at once, so that it waits 3,078 cycles for the head sweep |
+| `core_reset` | the power-up reset, 3,750 cycles without traffic (50 us at 75 MHz), a 4-cycle reset and 3,750 idle cycles |
+
+A failed RTL check does not end these runs (`+verilator+error+limit+1000000`). The testbench prints each one with
+its cycle, whether reset was asserted and the cycles since the object's start, and fails the run at its end.
+Simulation time runs at 75 MHz, so the RTL's messages carry the time in picoseconds. `random_init.py` lists the
+failed runs and gives for each check the seeds it failed on and when. It fails unless the testbench refuses a first
+run without random initial values, and the testbench also fails a run in which its power-up word, a register of its
+own without reset, came up zero.
+
+| Command | Runs | Time |
+|---|---|---|
+| `make -C tb/lane` | 12 seeds, with one text and one random object in each form per seed and the sizes taken in turn (48 runs) | about 5 s on one core |
+| `make -C tb/lane full`, `make -C tb/lane random-init` | 64 seeds, every object in both forms (768 runs), three at a time | about 20 s |
+
+CI takes few runs because more objects add little cover here. Verilator draws a register's start value from the
+seed and the register's name, so a seed gives the same start values in every run, and only a new seed reaches new
+start values.
+
 ## Results
 
 From `make -C tb/lane` and `make -C tb/lane full`.
@@ -175,10 +205,31 @@ The first object after a reset also waits 3,078 cycles for that sweep, which is 
 No test object gives a hard block behind a raw block that changed the history. Adding the measured recode pass
 to the hard block gives about 2,945 cycles against its fill of 4,096.
 
+Every frame of the random-initialization runs equals the model's, and all 768 runs of the full form pass with no
+RTL check failing.
+
 ## Checks seen to fail
 
 `run.sh` ends with two runs on wrong expectations, and fails unless each is reported: one repeat code flipped in
 the recode vectors, and one bit flipped in one expected frame.
+
+A copy of the match finder whose stale-head checks judge every step after a flush, including the pipeline slots
+ahead of the object's first position, fails the random-initialization runs 2 to 5 cycles after the object's start.
+In CI that is seeds 5 and 10 in both forms, and in the full form 14 of the 64 seeds. Seed 10 after power-up gives
+(times in picoseconds)
+
+```
+[41146666] %Error: mf_hash_heads.sv:160: Assertion failed in TOP.tb_lane_top.dut.finder.heads: head of an earlier object carries the current generation
+FAIL: RTL check failed at cycle 3086 (41.09 us after the reset release, 2 cycles after the last object start)
+[41160000] %Error: mf_hash_heads.sv:162: Assertion failed in TOP.tb_lane_top.dut.finder.heads: head of an earlier object taken as a candidate
+FAIL: RTL check failed at cycle 3087 (41.11 us after the reset release, 3 cycles after the last object start)
+```
+
+and the same two lines at cycles 7,511 and 7,512 after the core reset. Copies whose encoder check "sequence out of
+range" and table builder checks "normalization product out of range" and "normalized counts sum to more than the
+table size" judge from the first cycle fail in the first four cycles of the power-up reset, on 43 of the 64 seeds,
+because they read pipeline registers without reset (`tag_delay` in `encoder.sv`, `product_valid` and `fix_last` in
+`tab_code.sv`).
 
 Copies of the RTL with one change each also failed the CI set. The sequencer setting `synced` after a recoded
 block failed on `recode_then_repeat` in both modes, and passed the set without that object. A lane register

@@ -21,15 +21,17 @@ build() {
     "$rtl/cdc_sync.sv" "$2" "$here/tb_$1.sv" > "$out/$3.log" 2>&1 || { cat "$out/$3.log"; exit 1; }
 }
 
-# Exit code nonzero with a FAIL line is a caught error. A pass is not.
+# must_fail TEXT COMMAND...: exit code nonzero with a FAIL line that contains TEXT is a caught error. A pass is not.
 must_fail() {
+  text=$1
+  shift
   status=0
   "$@" > "$out/must_fail.log" 2>&1 || status=$?
-  if [ "$status" -eq 0 ] || ! grep -q FAIL "$out/must_fail.log"; then
+  if [ "$status" -eq 0 ] || ! grep FAIL "$out/must_fail.log" | grep -q -e "$text"; then
     echo "FAIL: not caught (exit $status): $*"
     exit 1
   fi
-  echo "caught as expected: $(grep -m 1 FAIL "$out/must_fail.log")"
+  echo "caught as expected: $(grep FAIL "$out/must_fail.log" | grep -m 1 -e "$text")"
 }
 
 for unit in cdc_fifo cdc_pulse cdc_snapshot; do
@@ -39,28 +41,34 @@ for unit in cdc_fifo cdc_pulse cdc_snapshot; do
     grep -v '^-' "$out/${unit}_$seed.log" | grep -v PASS
   done
   echo "PASS $unit, seeds 1 to 6"
-  must_fail "$out/$unit/Vtb_$unit" +verilator+seed+1 +wrong_expectation
+  must_fail FAIL "$out/$unit/Vtb_$unit" +verilator+seed+1 +wrong_expectation
 done
+must_fail "under four cycles of the slower clock" "$out/cdc_fifo/Vtb_cdc_fifo" +verilator+seed+1 +short_reset
 
-# Broken copies of the RTL
+# Broken copies of the RTL: plant UNIT NAME OLD NEW [TEXT], where TEXT is part of the failure expected
 plant() {
   python3 "$root/scripts/plant_text.py" "$rtl/$1.sv" "$3" "$4" --out "$out/plant_$2.sv"
   build "$1" "$out/plant_$2.sv" "plant_$2"
-  must_fail "$out/plant_$2/Vtb_$1" +verilator+seed+1
+  must_fail "${5:-FAIL}" "$out/plant_$2/Vtb_$1" +verilator+seed+1
 }
 
-plant cdc_fifo fifo_one_sided_reset ".reset_in(joint_reset),\n    .reset_out(read_side_reset)" \
-  ".reset_in(read_reset),\n    .reset_out(read_side_reset)"
-plant cdc_fifo fifo_early_ready "write_running && read_running_at_write && !full" "write_running && !full"
-plant cdc_fifo fifo_output_moves_on ".OCER(advance)" ".OCER(1'b1)"
-plant cdc_pulse pulse_one_sided_reset ".reset_in(joint_reset),\n    .reset_out(target_side_reset)" \
-  ".reset_in(target_reset),\n    .reset_out(target_side_reset)"
+plant cdc_fifo fifo_one_sided_reset ".reset_in(joint_reset),\n    .reset_out(read_reset_caught)" \
+  ".reset_in(read_reset),\n    .reset_out(read_reset_caught)" "read_valid still high three read_clk cycles"
+plant cdc_fifo fifo_early_ready "write_running && read_running_at_write && !full" "write_running && !full" \
+  "write_ready before both sides left reset"
+plant cdc_fifo fifo_output_moves_on ".OCER(advance)" ".OCER(1'b1)" "expected"
+plant cdc_fifo fifo_ready_between_edges \
+  "always_ff @(posedge write_clk) begin\n    if (write_side_reset) begin\n      write_running <= 1'b0;" \
+  "always_ff @(posedge write_clk or posedge write_reset_caught) begin\n    if (write_reset_caught) begin\n      write_running <= 1'b0;" \
+  "write_ready changed between write_clk edges"
+plant cdc_pulse pulse_one_sided_reset ".reset_in(joint_reset),\n    .reset_out(target_reset_caught)" \
+  ".reset_in(target_reset),\n    .reset_out(target_reset_caught)"
 plant cdc_snapshot snapshot_open_hold "if (request_at_source != acknowledge_toggle) begin\n      hold <= value;" \
   "if (1'b1) begin\n      hold <= value;"
 
 if [ "$mode" = plants ]; then
-  plant cdc_fifo fifo_stage_overrun "!empty && (!staged || advance)" "!empty"
-  plant cdc_fifo fifo_stage_bubble "!empty && (!staged || advance)" "!empty && !staged"
+  plant cdc_fifo fifo_stage_overrun "!empty && (!staged || advance)" "!empty" "expected"
+  plant cdc_fifo fifo_stage_bubble "!empty && (!staged || advance)" "!empty && !staged" "empty read cycles while draining"
 fi
 
 echo "CDC library: all checks passed, wrong expectations and broken copies caught"

@@ -42,6 +42,7 @@ must_fail() {
 
 must_fail link +wrong_expectation
 must_fail link "+first_training_only +rx_latency=7" "receive latency"
+must_fail link +tx_gearing_words=1 "during a tx link reset"
 
 if [ "$mode" != plants ]; then
   echo "host link: all checks passed, wrong expectations caught"
@@ -80,8 +81,8 @@ plant core_error_level link/host_link.sv "assign core_error_rise = core_error &&
   "assign core_error_rise = core_error;"
 plant no_watchdog top/supervisor.sv "assign watchdog_event = link_watch &&" "assign watchdog_event = 1'b0 &&"
 plant epoch_kept top/supervisor.sv "epoch      <= epoch + 1'b1;" "epoch      <= epoch;"
-plant clock_back_at_once top/supervisor.sv "end else if (return_count == RETURN_BITS'(RX_RETURN_EDGES)) begin" \
-  "end else if (rx_active) begin"
+plant clock_back_at_once top/supervisor.sv "return_count <= return_count + 1'b1;" \
+  "return_count <= RETURN_BITS'(RX_RETURN_EDGES);"
 plant short_link_reset_filter top/supervisor.sv "parameter int LINK_RESET_ASSERT      = 6," \
   "parameter int LINK_RESET_ASSERT      = 2,"
 plant train_counted link/tx_framer.sv "            end else begin

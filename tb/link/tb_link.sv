@@ -463,6 +463,7 @@ module tb_link;
   int          card_keepalives = 0;
   int          card_packets = 0;
   int          card_numbered_packets = 0;
+  int          card_numbered_at_loss = 0;
   int          card_trains = 0;
   logic [32:0] card_expected [$];
   realtime     core_grant_time = 0.0;
@@ -477,8 +478,28 @@ module tb_link;
     return word;
   endfunction
 
-  // A loss resets the transmit link: whatever was queued is purged and the host hunts for TRAIN again
+  // A loss resets the transmit link: whatever was queued is purged and the host hunts for TRAIN again.
+  // The reset clears the framer's word register at once, but the ODDRX2F cells still hold two of its
+  // words (the one on the pins and the one taken at the last SCLK edge), and these go out in full. The
+  // receiver therefore reads on until the second clk_tx edge after the reset, so a packet that ends in
+  // those words is still checked, and then drops whatever packet is left open. From there the pairs
+  // must be low for as long as the reset lasts.
+  int tx_gearing_words = 2;
+  bit card_pairs_low_due = 1'b0;
+  int card_cut_packets = 0;
+
   always @(posedge dut_link.tx_link_reset) begin
+    realtime reset_time;
+    reset_time = $realtime;
+    repeat (tx_gearing_words) begin
+      @(posedge clk_tx);
+      if ($realtime == reset_time) @(posedge clk_tx);
+    end
+    if (card_in_packet) begin
+      card_cut_packets++;
+      if (debug_card) $display("%.1f card packet %08x cut short by the tx link reset after %0d words", $realtime,
+                               card_packet[0], card_packet.size());
+    end
     card_locked = 1'b0;
     card_in_packet = 1'b0;
     card_numbered = 1'b0;
@@ -486,7 +507,14 @@ module tb_link;
     card_sequence = '0;
     card_train_seen = 1'b0;
     card_expected.delete();
+    foreach (card_bits[pair]) card_bits[pair] = '0;
+    card_pairs_low_due = dut_link.tx_link_reset;
+    // A packet that ended in the gearing started before the loss, so the count across the training
+    // leaves it out
+    if (!sb_rx_trained) card_numbered_at_loss = card_numbered_packets;
   end
+
+  always @(negedge dut_link.tx_link_reset) card_pairs_low_due = 1'b0;
 
   task automatic card_packet_done();
     logic [31:0] header;
@@ -576,6 +604,9 @@ module tb_link;
   always @(tx_clk_p) begin
     #1.0;
     for (int pair = 0; pair < 8; pair++) card_bits[pair] = {card_bits[pair][6:0], tx_data_p[pair]};
+    if (card_pairs_low_due && dut_link.tx_link_reset) begin
+      check(tx_data_p == '0, $sformatf("transmit pairs at %02x during a tx link reset", tx_data_p));
+    end
     if (!card_locked) begin
       if (card_word_from(4) == TRAIN_HEADER && card_word_from(0) == 32'hAAAA_AAAA) begin
         card_locked = 1'b1;
@@ -879,7 +910,6 @@ module tb_link;
   int          expected_losses [16];
   logic [31:0] tx_packets_at_loss;
   logic [31:0] rx_packets_at_loss;
-  int          card_numbered_at_loss;
 
   always @(negedge sb_rx_trained) begin
     tx_packets_at_loss = tx_packets;
@@ -983,6 +1013,14 @@ module tb_link;
   task automatic card_traffic();
     logic [31:0] sent_before;
     int          seen_before;
+    int          keepalives;
+    realtime     start;
+    // TX_PACKETS counts a packet as it starts and the host as its CRC word arrives, so the window
+    // opens as a keepalive arrives, when no other packet is on its way
+    keepalives = card_keepalives;
+    start = $realtime;
+    while (card_keepalives == keepalives && $realtime - start < 3000.0) #10;
+    check(card_keepalives != keepalives, "no keepalive from the card within 3 us to open the traffic window");
     sent_before = tx_packets;
     seen_before = card_numbered_packets;
     for (int length = 1; length <= 64; length += 7) core_data(length);
@@ -1032,6 +1070,7 @@ module tb_link;
     if ($value$plusargs("host_ppm=%f", host_ppm)) begin end
     if ($value$plusargs("jitter_ps=%d", jitter_ps)) begin end
     if ($value$plusargs("rx_latency=%d", rx_latency_expected)) begin end
+    if ($value$plusargs("tx_gearing_words=%d", tx_gearing_words)) begin end
 
     // Reference CRC against the worked values
     begin
@@ -1259,6 +1298,7 @@ module tb_link;
 
     $display("core: tx FIFO ready again %0d core cycles after a loss at the earliest", core_ready_gap_min);
     $display("training: %0d of the trainings delayed some pairs by a word", trainings_with_delay);
+    $display("card receiver: %0d packets cut short by a tx link reset and dropped", card_cut_packets);
     latency_summary(1'b1);
     check(trainings_with_delay > 0, "no training needed a word delay, so that path went untested");
     check(core_ready_gap_min >= 8, "transmit FIFO ready again too soon after a loss");

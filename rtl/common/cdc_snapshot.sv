@@ -77,8 +77,9 @@ module cdc_snapshot #(
     pending_reset_stages <= {pending_reset_stages[0], target_reset};
   end
 
+  // An acknowledge that changes while this side is in reset comes from the source's reset and is no answer
   assign ready  = !pending;
-  assign answer = acknowledge_at_target != acknowledge_seen;
+  assign answer = !target_side_reset && acknowledge_at_target != acknowledge_seen;
 
   always_ff @(posedge target_clk) begin
     if (pending_reset_stages[1]) begin

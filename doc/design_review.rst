@@ -321,3 +321,67 @@ specification's memory protection section answers each row. The tests wait for t
        the RAM count (154 to 160 of 208).
      - Not yet, waits for the release 1.2 RTL: a top-level check of cause 3 with bit 4 after an injected
        shared-memory error, and the release run's RAM count against the specification's.
+
+Defects after release 1.1
+-------------------------
+
+Five defects of the release 1.1 RTL were found after it was placed and routed, each with a failing case. They were
+mended in one change of the RTL, and a search for the same causes found more cases of the first, which were mended
+with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 26 26
+
+   * - Ref
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - RD-1
+     - critical
+     - A loss resets the transmit FIFO's read side, and its joint reset clears the core side's ready between core
+       clock edges. The merger and dispatcher state that outlives the loss (frame table head and count, the
+       frames to discard, the frame FIFOs' pop flags) takes the pop on some flops and not on others, so an END is
+       sent twice or never, or a frame's tail goes out under the next frame. The same holds for the receive FIFO's
+       core side, the pulse and snapshot crossings, the packet count beside the transmit FIFO, the rx and tx packet
+       counters and the register block's holding flags.
+     - Each side of every FIFO, pulse and snapshot crossing takes the joint reset through its synchronizer and two
+       more flops and uses it as a synchronous reset, and the counters count through two flops.
+     - ``scripts/reset_paths.py`` in ``make test`` and in the hand-off: 12 failing groups on the packed netlist of
+       commit 29bdd7b, none now. ``tb/common`` checks that each side's outputs change only at its own edges, and
+       ``tb/link`` and the top-level reset scenarios run every loss.
+   * - RD-2
+     - major
+     - ``sb_link_up`` rose when the STATUS's last word entered the transmit FIFO, 47 to 79 ns before its CRC word
+       left the pins, and a loss in that window opened a cause the host never received.
+     - The framer raises ``link_up`` as the STATUS packet's CRC word goes to the gearboxes.
+     - Top-level testbench: every rise of ``sb_link_up`` against the STATUS's CRC word at the pins, and the card
+       model fault ``early_link_up``.
+   * - RD-3
+     - major
+     - With ``sb_board_reset_n`` high from configuration, the supervisor's first-release and cause-open flags,
+       which have no reset, took the start values of flops whose reset had not acted yet, so the first STATUS could
+       carry epoch 1 and cause 12.
+     - The epoch, cause and both flags move only once ``osc_running`` is set, and a lane's object generation does
+       not move in reset.
+     - Top-level ``power_up_start`` and ``power_up_link_reset`` with random start values over several seeds, and
+       the four-state run.
+   * - RD-4
+     - minor
+     - A forwarded clock that stops while the receiver is trained, after the receive watchdog has run out and reset
+       the receiver, set no ``rx_clock_lost`` and counted no cause-1 loss.
+     - The monitor keeps the trained state from the last activity, and the receive start sequence begins only on a
+       forwarded clock that runs with no gap, so the card's own stop of its receive clock never hides the
+       forwarded clock from the monitor.
+     - Top-level ``watchdog_clock_stop`` (fault set and counted) and ``clock_stops_no_fault`` (three stops of
+       1.904 us, no fault).
+   * - RD-5
+     - minor
+     - The match finder's stale-head checks, and the encoder's and table builder's range checks, judged pipeline
+       registers without reset before any data of the object or of the reset state had reached them, and stopped
+       simulations with random start values.
+     - The stale-head checks judge only stages that hold a position taken since the last flush or reset, and the
+       range checks wait 32 cycles from the start of the simulation.
+     - ``tb/lane`` random-initialization runs (12 seeds in CI, 64 in the full form) and the top-level
+       ``first_objects`` and ``core_reset_objects``.

@@ -44,6 +44,8 @@ for unit in cdc_fifo cdc_pulse cdc_snapshot; do
   must_fail FAIL "$out/$unit/Vtb_$unit" +verilator+seed+1 +wrong_expectation
 done
 must_fail "under four cycles of the slower clock" "$out/cdc_fifo/Vtb_cdc_fifo" +verilator+seed+1 +short_reset
+must_fail "under four cycles of the slower clock" "$out/cdc_pulse/Vtb_cdc_pulse" +verilator+seed+1 +short_reset
+must_fail "under four cycles of the slower clock" "$out/cdc_snapshot/Vtb_cdc_snapshot" +verilator+seed+1 +short_reset
 
 # Broken copies of the RTL: plant UNIT NAME OLD NEW [TEXT], where TEXT is part of the failure expected
 plant() {
@@ -62,9 +64,17 @@ plant cdc_fifo fifo_ready_between_edges \
   "always_ff @(posedge write_clk or posedge write_reset_caught) begin\n    if (write_reset_caught) begin\n      write_running <= 1'b0;" \
   "write_ready changed between write_clk edges"
 plant cdc_pulse pulse_one_sided_reset ".reset_in(joint_reset),\n    .reset_out(target_reset_caught)" \
-  ".reset_in(target_reset),\n    .reset_out(target_reset_caught)"
+  ".reset_in(target_reset),\n    .reset_out(target_reset_caught)" "pulse out with none in flight"
+plant cdc_pulse pulse_busy_between_edges \
+  "always_ff @(posedge source_clk) begin\n    if (source_side_reset) begin\n      request_toggle <= 1'b0;" \
+  "always_ff @(posedge source_clk or posedge source_reset_caught) begin\n    if (source_reset_caught) begin\n      request_toggle <= 1'b0;" \
+  "busy changed between source_clk edges"
 plant cdc_snapshot snapshot_open_hold "if (request_at_source != acknowledge_toggle) begin\n      hold <= value;" \
-  "if (1'b1) begin\n      hold <= value;"
+  "if (1'b1) begin\n      hold <= value;" "snapshot is not the value at the acknowledging edge"
+plant cdc_snapshot snapshot_ready_between_edges \
+  "always_ff @(posedge target_clk) begin\n    if (pending_reset_stages[1]) begin" \
+  "always_ff @(posedge target_clk or posedge target_reset) begin\n    if (target_reset || pending_reset_stages[1]) begin" \
+  "ready changed between target_clk edges"
 
 if [ "$mode" = plants ]; then
   plant cdc_fifo fifo_stage_overrun "!empty && (!staged || advance)" "!empty" "expected"

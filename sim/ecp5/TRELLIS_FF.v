@@ -13,7 +13,11 @@ module TRELLIS_FF #(
   input  CE,
   input  DI,
   input  M,
+`ifdef NO_POWER_UP_VALUES
   output reg Q
+`else
+  output reg Q = 1'b1
+`endif
 );
 
   initial begin
@@ -22,9 +26,6 @@ module TRELLIS_FF #(
       $display("TRELLIS_FF %m: form not modelled");
       $stop;
     end
-`ifndef NO_POWER_UP_VALUES
-    Q = 1'b1;
-`endif
   end
 
   always @(posedge CLK or posedge LSR) begin

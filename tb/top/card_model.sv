@@ -242,10 +242,19 @@ module card_model (
     .word(rx_word)
   );
 
-  // A gap over 160 ns starts the count of a returning forwarded clock again
+  // A gap over 160 ns starts the count of a returning forwarded clock again. A stop is a fault when the receiver
+  // was trained at its last edge, even if a loss has reset the receiver since. The fault clock_stopped_in_start
+  // misses the edges while the receive side is held, as a monitor of the receive clock behind a stopped ECLKSYNCB.
+  bit      trained_at_last_edge;
+  realtime monitor_edge;
+
   always @(posedge rx_clk_p or negedge rx_clk_p) begin
     if ($realtime - last_rx_edge > 160.0) rx_edges_since = $realtime;
     last_rx_edge = $realtime;
+    if (fault != "clock_stopped_in_start" || !rx_domain_held) begin
+      monitor_edge = $realtime;
+      trained_at_last_edge = rx_trained;
+    end
   end
 
   always @(posedge rx_aligned) train_index = 0;
@@ -427,11 +436,12 @@ module card_model (
 
     // Forwarded clock gone after 2 us without an edge, and present after about 1 us of edges with no gap
     rx_idle = $realtime - last_rx_edge;
+    if ($realtime - monitor_edge >= 2000.0 && !rx_clock_gone
+        && (fault == "clock_lost_when_trained" ? rx_trained : trained_at_last_edge)) begin
+      rx_clock_gone = 1'b1;
+      fault_bits[1] = 1'b1;
+    end
     if (rx_idle >= 2000.0) begin
-      if (rx_trained && !rx_clock_gone) begin
-        rx_clock_gone = 1'b1;
-        fault_bits[1] = 1'b1;
-      end
       rx_clock_present = 1'b0;
     end else if (rx_idle < 160.0 && $realtime - rx_edges_since >= 1024.0) begin
       rx_clock_present = 1'b1;
@@ -945,7 +955,7 @@ module card_model (
     payload.delete();
     payload.push_back({8'(epoch), 8'h0, 4'(cause), 8'h0, 1'b1, lane_enable});
     queue_packet(STATUS, 8'h00, 2'd0, 1'b0, 8'd1, payload);
-    tx_queue[tx_queue.size() - 1].status_end = 1'b1;
+    tx_queue[tx_queue.size() - (fault == "early_link_up" ? 3 : 1)].status_end = 1'b1;
     status_queued = 1'b1;
     payload.delete();
     for (int lane = 0; lane < 3; lane++) begin

@@ -41,6 +41,9 @@
   int         dropout_words_left;
   bit         dropout_lead;
   int         data_words_once;
+  int         clock_plan[$];
+  int         clock_plan_words;
+  bit         clock_plan_stop;
 
   // Link state
   host_state_e host_state = HOST_TRAIN;
@@ -121,7 +124,16 @@
     end
   endfunction
 
-  // Sideband watch
+  // Sideband watch. The pins hold their start values until the first oscillator edge, which are random in a run
+  // with random start values, so the host reads them from just after that edge.
+  bit sideband_valid;
+
+  initial begin
+    @(posedge osc_clk);
+    #1.0;
+    sideband_valid = 1'b1;
+  end
+
   always @(posedge sb_link_up) begin
     link_up_time = $realtime;
     note("sb_link_up rose");
@@ -132,6 +144,119 @@
     note("sb_link_up fell");
   end
 
+  // sb_link_up against the STATUS at the pins. A receiver of its own reads the transmit pairs, because the host
+  // model resets its receiver at a loss and may drop a STATUS on purpose. It trains again on the card's TRAIN
+  // after every loss and after every stop of tx_clk_p, which can cut a word.
+  localparam realtime STATUS_LEAD_NS = 24.0;
+  localparam realtime STATUS_LAG_NS = 100.0;
+
+  logic        status_watch_reset = 1'b0;
+  logic        status_watch_trained;
+  logic        status_watch_strobe;
+  logic [31:0] status_watch_word;
+  realtime     status_watch_edge;
+  int          status_watch_remaining;
+  logic [3:0]  status_watch_kind;
+  logic [31:0] status_watch_crc;
+  bit          status_watch_lost;
+  realtime     status_header_at = -1.0;
+  realtime     status_end_at = -1.0;
+  realtime     link_up_boundary;
+  int          link_up_rises;
+  realtime     link_up_lag_min = 1.0e9;
+  realtime     link_up_lag_max = -1.0e9;
+
+  link_deserializer #(.SAMPLE_PS(1000)) status_watch (
+    .reset(status_watch_reset),
+    .clk_p(tx_clk_p),
+    .data_p(tx_data_p),
+    .trained(status_watch_trained),
+    .word_strobe(status_watch_strobe),
+    .word(status_watch_word)
+  );
+
+  task automatic status_watch_restart();
+    status_watch_reset = 1'b1;
+    status_watch_remaining = 0;
+    status_watch_lost = 1'b0;
+    #0.5;
+    status_watch_reset = 1'b0;
+  endtask
+
+  always @(posedge tx_clk_p or negedge tx_clk_p) begin
+    if ($realtime - status_watch_edge > 16.0) begin
+      fork
+        status_watch_restart();
+      join_none
+    end
+    status_watch_edge = $realtime;
+  end
+
+  always @(negedge sb_rx_trained) begin
+    link_up_boundary = $realtime;
+    fork
+      status_watch_restart();
+    join_none
+  end
+
+  always @(status_watch_strobe) status_watch_take(status_watch_word);
+
+  // Packets are found by their lengths, and only a STATUS whose CRC word checks has been sent
+  function automatic void status_watch_take(input logic [31:0] word);
+    if (status_watch_lost || !status_watch_trained) return;
+    if (status_watch_remaining == 0) begin
+      if (word == IDLE_WORD) return;
+      status_watch_kind = word[31:28];
+      case (status_watch_kind)
+        DATA: status_watch_remaining = int'(word[7:0]) + 1;
+        END, STATUS: status_watch_remaining = 2;
+        TRAIN: status_watch_remaining = 15;
+        RXCREDIT, IDLE: status_watch_remaining = 1;
+        default: status_watch_lost = 1'b1;
+      endcase
+      status_watch_crc = crc_word(32'hFFFFFFFF, word);
+      if (status_watch_kind == STATUS) status_header_at = $realtime;
+    end else begin
+      status_watch_remaining--;
+      if (status_watch_remaining > 0) begin
+        status_watch_crc = crc_word(status_watch_crc, word);
+      end else if (status_watch_kind == STATUS && word == status_watch_crc) begin
+        status_end_at = $realtime;
+      end
+    end
+  endfunction
+
+  // A rise may lead the CRC word at the watch receiver by the output pipeline only. The framer's word register
+  // is taken by the ODDRX2F at the next clk_tx edge and starts on the pair at the edge after, and the last of its
+  // four bits is sampled 7 ns later, 23 ns in all.
+  always @(posedge sb_link_up) begin
+    if (sideband_valid) begin
+      fork
+        link_up_rise_check($realtime, link_up_boundary);
+      join_none
+    end
+  end
+
+  task automatic link_up_rise_check(input realtime rose, input realtime boundary);
+    realtime lag;
+    #(STATUS_LEAD_NS);
+    link_up_rises++;
+    if (status_end_at <= boundary) begin
+      while (status_end_at <= boundary && $realtime - rose < 2000.0) #1.0;
+      if (status_end_at <= boundary) begin
+        fail($sformatf("sb_link_up rose at %0.0f ns with no STATUS of this training at the pins", rose));
+      end else begin
+        fail($sformatf("sb_link_up rose at %0.0f ns, %0.0f ns before the CRC word of the STATUS at the pins (header %0.0f ns after the rise)",
+                       rose, status_end_at - rose, status_header_at - rose));
+      end
+      return;
+    end
+    lag = rose - status_end_at;
+    if (lag < link_up_lag_min) link_up_lag_min = lag;
+    if (lag > link_up_lag_max) link_up_lag_max = lag;
+    if (lag > STATUS_LAG_NS) fail($sformatf("sb_link_up rose %0.0f ns after the CRC word of the STATUS", lag));
+  endtask
+
   always @(posedge rx_clk_p or negedge rx_clk_p) last_rx_clock_edge = $realtime;
 
   always @(posedge sb_rx_trained) rx_trained_rise = $realtime;
@@ -139,7 +264,7 @@
   always @(negedge sb_rx_trained) begin
     rx_trained_fall = $realtime;
     rx_trained_fall_after_edge = $realtime - last_rx_clock_edge;
-    if (host_state != HOST_RESET && trained_seen) host_loss("sb_rx_trained fell", pulse_on_fall);
+    if (sideband_valid && host_state != HOST_RESET && trained_seen) host_loss("sb_rx_trained fell", pulse_on_fall);
   end
 
   // Objects
@@ -468,7 +593,7 @@
       case (host_state)
         HOST_RESET: queue_train();
         HOST_TRAIN: begin
-          if (!trained_seen && sb_rx_trained === 1'b1) begin
+          if (!trained_seen && sideband_valid && sb_rx_trained === 1'b1) begin
             trained_seen = 1'b1;
             note("host saw sb_rx_trained");
           end
@@ -499,6 +624,18 @@
     end
 
     host_clock_gate = dropout_words_left == 0;
+
+    // Planned clock stops, in words from the next word on: a negative count stopped, a positive one running
+    if (clock_plan_words == 0 && clock_plan.size() > 0) begin
+      int entry;
+      entry = clock_plan.pop_front();
+      clock_plan_stop = entry < 0;
+      clock_plan_words = entry < 0 ? -entry : entry;
+    end
+    if (clock_plan_words > 0) begin
+      if (clock_plan_stop) host_clock_gate = 1'b0;
+      clock_plan_words--;
+    end
 
     // A packet starts inside a dropout only if it ends a word before the clock returns
     if (tx_queue.size() > 0 && (packet_started || dropout_words_left == 0 || tx_queue.size() < dropout_words_left)) begin

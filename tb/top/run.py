@@ -21,7 +21,18 @@ sys.path.insert(0, str(HERE))
 import check_frames  # noqa: E402
 import prepare  # noqa: E402
 
-# Scenario name, plusargs, time limit in simulated microseconds
+# Random start values in every variable of the design without a declared one, from the seed. An $error no longer
+# stops the run, so that one run shows every check that fires, and each of them still fails it.
+RANDOM_START = ["+verilator+rand+reset+2", "+verilator+error+limit+100"]
+
+
+def seeded(name, plusargs, limit_us, seeds):
+    """Runs of one scenario with random start values, each named after its seed."""
+    return [(name, [*plusargs, *RANDOM_START, f"+verilator+seed+{seed}", f"+seed={seed}"], limit_us,
+             f"{name}_seed{seed}") for seed in seeds]
+
+
+# Scenario name, plusargs, time limit in simulated microseconds, and a run name where one scenario runs more than once
 CI = [
     ("smoke", [], 600),
     ("stalls", ["+short"], 1500),
@@ -33,6 +44,12 @@ CI = [
     ("reset_ctrl", [], 1500),
     ("reset_link", [], 1500),
     ("repeat_switch", [], 1500),
+    ("watchdog_clock_stop", ["+short"], 1000),
+    ("clock_stops_no_fault", ["+short"], 1000),
+    *seeded("power_up_start", [], 300, range(1, 9)),
+    *seeded("power_up_link_reset", [], 300, range(1, 9)),
+    *seeded("first_objects", ["+short"], 600, range(1, 9)),
+    *seeded("core_reset_objects", ["+short"], 600, range(1, 9)),
 ]
 
 FULL = [
@@ -75,6 +92,12 @@ FULL = [
     ("repeat_modes", [], 1500),
     ("repeat_switch", [], 1500),
     ("repeat_abort", [], 1500),
+    ("watchdog_clock_stop", [], 1500),
+    ("clock_stops_no_fault", [], 1500),
+    *seeded("power_up_start", [], 300, range(1, 33)),
+    *seeded("power_up_link_reset", [], 300, range(1, 33)),
+    *seeded("first_objects", [], 800, range(1, 17)),
+    *seeded("core_reset_objects", [], 800, range(1, 17)),
 ]
 
 # Faults planted in the card model, each with the scenario that must catch it
@@ -92,6 +115,9 @@ CARD_FAULTS = [
     ("compression_kept", "repeat_modes"),
     ("slow_link_reset", "reset_link"),
     ("slow_soft_reset", "reset_rx"),
+    ("early_link_up", "smoke"),
+    ("clock_lost_when_trained", "watchdog_clock_stop"),
+    ("clock_stopped_in_start", "clock_stops_no_fault"),
 ]
 
 TB_SOURCES = ["tb_pkg.sv", "link_serdes.sv", "tb_top.sv"]
@@ -121,8 +147,10 @@ def build(target):
             print("FAIL build: rtl/top/slice_top.sv does not exist")
             return None
         design = rtl_sources()
-        # The RTL has its own lint stage, so its warnings do not stop the testbench build
-        flags = ["-Wno-fatal", "-DLANE_PROBE"]
+        # The RTL has its own lint stage, so its warnings do not stop the testbench build. Every variable
+        # without a declared value and every X assignment takes a value of its own, zero unless a run asks for
+        # random start values (RANDOM_START).
+        flags = ["-Wno-fatal", "-DLANE_PROBE", "--x-initial", "unique", "--x-assign", "unique"]
     else:
         design = [HERE / "card_model.sv"]
         flags = ["-DCARD_MODEL"]
@@ -157,7 +185,11 @@ def verilate(command, files, includes, folder, binary_name, label):
     return binary
 
 
-def simulate(binary, name, plusargs, limit_us, folder, cases):
+def run_name(entry):
+    return entry[3] if len(entry) > 3 else entry[0]
+
+
+def simulate(binary, name, plusargs, limit_us, folder, cases, label=None):
     folder.mkdir(parents=True, exist_ok=True)
     for stale in folder.glob("*.zst"):
         stale.unlink()
@@ -174,14 +206,14 @@ def simulate(binary, name, plusargs, limit_us, folder, cases):
         status = -1
     (folder / "run.log").write_text(output)
     simulated = re.search(r"\$finish at ([0-9.]+)(\w+)", output)
-    return {"name": name, "status": status, "output": output, "wall": time.time() - started,
+    return {"name": name, "label": label or name, "status": status, "output": output, "wall": time.time() - started,
             "simulated": f"{simulated.group(1)} {simulated.group(2)}" if simulated else "unknown time"}
 
 
 def verdict(run, folder, expect_frames=True):
     """PASS needs exit 0, a PASS line for the scenario, no FAIL line and, where frames came back, the decoder."""
     lines = run["output"].splitlines()
-    problems = [line for line in lines if " FAIL " in line or line.startswith("FAIL")][:3]
+    problems = [line for line in lines if " FAIL " in line or line.startswith("FAIL") or "%Error" in line][:3]
     if run["status"] != 0:
         problems.append(f"exit status {run['status']}")
     if f"PASS {run['name']}" not in lines:
@@ -205,15 +237,16 @@ def check_frames_off(frames_list):
 def run_set(binary, scenarios, jobs, cases, target):
     results = []
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        futures = [pool.submit(simulate, binary, name, plusargs, limit, OUT / target / name, cases)
-                   for name, plusargs, limit in scenarios]
+        futures = [pool.submit(simulate, binary, entry[0], entry[1], entry[2], OUT / target / run_name(entry), cases,
+                               run_name(entry))
+                   for entry in scenarios]
         for future in futures:
             run = future.result()
-            problems, checked = verdict(run, OUT / target / run["name"])
+            problems, checked = verdict(run, OUT / target / run["label"])
             if problems:
-                print(f"FAIL {run['name']}: {'; '.join(problems)} (log {OUT / target / run['name'] / 'run.log'})")
+                print(f"FAIL {run['label']}: {'; '.join(problems)} (log {OUT / target / run['label'] / 'run.log'})")
             else:
-                print(f"PASS {run['name']}: {run['simulated']} simulated in {run['wall']:.1f} s, {checked} frames "
+                print(f"PASS {run['label']}: {run['simulated']} simulated in {run['wall']:.1f} s, {checked} frames "
                       "equal to the model and decoded by zdec")
             results.append(not problems)
     return results
@@ -254,9 +287,56 @@ def mode_check_must_fail(frames):
     return False
 
 
+REG_DECLARATION = re.compile(r"^\s*reg (?:\[(\d+):(\d+)\] )?(\\\S+ |[A-Za-z_][\w$]*)(?: = ([^;]+))?;$")
+FLOP_TARGET = re.compile(r"^\s+(?:if \(.*\) |else )?(\\\S+ |[A-Za-z_][\w$]*) <= ")
+
+
+def start_checks(text):
+    """The elaborated netlist with a check in every module that reads each of its flip-flops 1 ns into a run with
+    +start_values, before any clock edge. One with a declared value must hold exactly that value, and one without
+    must be unknown in every bit. Returns the text and the number of flip-flops read."""
+    lines = []
+    registers = {}
+    flops = []
+    clocked = False
+    total = 0
+    for line in text.splitlines():
+        if line.startswith("module "):
+            registers, flops = {}, []
+        declaration = REG_DECLARATION.match(line)
+        if declaration:
+            high, low, name, value = declaration.groups()
+            registers[name] = (abs(int(high) - int(low)) + 1 if high else 1, value)
+        # write_verilog gives each flip-flop an always block of its own, and memories a begin block
+        if line.startswith(("  always @(posedge", "  always @(negedge")):
+            clocked = not line.rstrip().endswith("begin")
+        elif not line.startswith("    "):
+            clocked = False
+        elif clocked:
+            target = FLOP_TARGET.match(line)
+            if target and target.group(1) in registers and target.group(1) not in flops:
+                flops.append(target.group(1))
+        if line.startswith("endmodule") and flops:
+            lines += ['  initial if ($test$plusargs("start_values")) begin', "    #1.0;",
+                      f"    tb_xcheck.start_checks = tb_xcheck.start_checks + {len(flops)};"]
+            for name in flops:
+                width, value = registers[name]
+                label = name.strip().lstrip("\\")
+                lines += [f"    if ({name} !== {value or f'{{{width}{{1{chr(39)}bx}}}}'}) begin",
+                          "      tb_xcheck.start_failures = tb_xcheck.start_failures + 1;",
+                          f'      if (tb_xcheck.start_failures <= 20) $display("FAIL xcheck: start value of '
+                          f'%m.{label} is %b, declared {value or "none"}", {name});',
+                          "    end"]
+            lines.append("  end")
+            total += len(flops)
+        lines.append(line)
+    return "\n".join(lines) + "\n", total
+
+
 def four_state():
-    """The first 40 us of the smoke test on Icarus, on the RTL as yosys elaborates it, with and without the board
-    reset. The run without it must then fail on a copy of the netlist whose power-up values are removed."""
+    """The first 45 us of the smoke test on Icarus, on the RTL as yosys elaborates it, with and without the board
+    reset, and the start value of every flip-flop in the run without it. That run must then fail on a copy of the
+    netlist whose power-up values are removed, and the start values on a copy that resets the rx domain at time 0."""
     folder = OUT / "icarus"
     folder.mkdir(parents=True, exist_ok=True)
     for tool in ("yosys", "yosys-config", "iverilog", "vvp"):
@@ -285,8 +365,22 @@ def four_state():
     stripped = folder / "slice_top_no_init.v"
     text, count = re.subn(r"^(\s*reg\b[^=;]*?)\s*=\s*[^;]+;", r"\1;", netlist.read_text(), flags=re.MULTILINE)
     stripped.write_text(text)
+
+    # The start value of every flip-flop, and for its bad input a start value that the RTL does not declare, given
+    # to the transmit framer's state in a copy of the checked netlist
+    probed = folder / "slice_top_start.v"
+    text, flops = start_checks(netlist.read_text())
+    probed.write_text(text)
+    added = folder / "slice_top_added_start.v"
+    module = text.find("module \\tx_framer$slice_top.link.framer ")
+    declaration = text.find("  reg [1:0] state;\n", module)
+    if module < 0 or declaration < 0 or flops == 0:
+        print("FAIL xcheck: no framer state or no flip-flop found in the netlist for the start values")
+        return [False]
+    added.write_text(text[:declaration] + "  reg [1:0] state = 2'h0;\n"
+                     + text[declaration + len("  reg [1:0] state;\n"):])
     compiled = {}
-    for name, source in (("xcheck", netlist), ("no_init", stripped)):
+    for name, source in (("xcheck", probed), ("no_init", stripped), ("added_start", added)):
         compiled[name] = folder / f"{name}.vvp"
         undefined = ["-DNO_POWER_UP_VALUES"] if name == "no_init" else []
         result = subprocess.run(["iverilog", "-g2012", *undefined, "-o", str(compiled[name]), "-I", str(HERE),
@@ -298,20 +392,36 @@ def four_state():
             print(f"FAIL xcheck: iverilog could not compile the testbench on {source.name}")
             return [False]
     outcomes = []
-    runs = (("xcheck", "xcheck", [], True), ("xcheck with no board reset", "xcheck", ["+no_board_reset"], True),
-            ("no board reset and no power-up values", "no_init", ["+no_board_reset"], False))
+    start_failures = {}
+    runs = (("xcheck", "xcheck", [], True),
+            ("xcheck with no board reset", "xcheck", ["+no_board_reset", "+start_values"], True),
+            ("no board reset and no power-up values", "no_init", ["+no_board_reset"], False),
+            ("a start value the RTL does not declare (the framer's state)", "added_start",
+             ["+no_board_reset", "+start_values", "+start_only"], False))
     for label, name, plusargs, want_pass in runs:
         started = time.time()
         result = subprocess.run(["vvp", "-n", str(compiled[name]), *plusargs], capture_output=True, text=True,
                                 timeout=900)
-        log_name = name + ("_no_board_reset" if plusargs else "")
+        log_name = name + ("_no_board_reset" if plusargs and name == "xcheck" else "")
         (folder / f"{log_name}.log").write_text(result.stdout + result.stderr)
         lines = result.stdout.splitlines()
         passed = "PASS xcheck" in lines and not any(line.startswith("FAIL") or " FAIL " in line for line in lines)
+        for line in lines:
+            read = re.match(r"xcheck: (\d+) flip-flops read at 1 ns, (\d+) of them", line)
+            if read:
+                start_failures[name] = int(read.group(2))
         if want_pass:
-            summary = next((line for line in lines if line.startswith("xcheck:")), "no summary line")
-            print(f"{'PASS' if passed else 'FAIL'} {label}: {summary[8:]} ({time.time() - started:.0f} s)")
+            summary = "; ".join(line[8:] for line in lines if line.startswith("xcheck:")) or "no summary line"
+            problem = next((line.strip() for line in lines if line.startswith("FAIL") or " FAIL " in line), "")
+            print(f"{'PASS' if passed else 'FAIL'} {label}: {summary} ({time.time() - started:.0f} s)"
+                  + (f", first failure: {problem[:160]}" if problem and not passed else ""))
             outcomes.append(passed)
+        elif name == "added_start":
+            # Caught when more flip-flops start away from their declared values than in the run on the netlist
+            more = start_failures.get("added_start", 0) - start_failures.get("xcheck", flops)
+            print(f"caught as expected: {label}: {more} more flip-flops at a start value other than their declared one"
+                  if more > 0 and not passed else f"FAIL {label}: not caught")
+            outcomes.append(more > 0 and not passed)
         else:
             caught = next((line for line in lines if "FAIL xcheck: unknown output" in line), None)
             if count == 0:
@@ -341,7 +451,10 @@ def main():
         sys.exit(1)
     scenarios = CI if args.set == "ci" else FULL
     if args.only:
-        scenarios = [entry for entry in FULL if entry[0] in args.only]
+        scenarios = [entry for entry in FULL if entry[0] in args.only or run_name(entry) in args.only]
+    if target == "model":
+        # The card model's own variables expect to start at zero, so its runs keep only the testbench's seed
+        scenarios = [(entry[0], [arg for arg in entry[1] if arg not in RANDOM_START], *entry[2:]) for entry in scenarios]
 
     results = run_set(binary, scenarios, args.jobs, cases, target)
     if not args.only:

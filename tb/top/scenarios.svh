@@ -1381,7 +1381,198 @@
     wait_all_ended(400);
   endtask
 
-  // 9. Repeat-table mode
+  // 10. Start values, and the forwarded clock lost after the receive watchdog
+
+  // Power-up with sb_board_reset_n high throughout, and optionally one 1 us pulse of sb_link_reset_n in the first
+  // training. With any start values the first STATUS carries cause 0, and its epoch counts the pulse alone.
+  task automatic scenario_power_up_start(input bit link_reset);
+    logic [31:0] value;
+    int          epoch;
+    sb_board_reset_n = 1'b1;
+    pulse_on_fall = 1'b0;
+    epoch = link_reset ? 1 : 0;
+    // The host resets its own receiver with the pulse, because the card's TRAIN stops in the middle of a packet
+    if (link_reset) begin
+      #50000.0;
+      if (sb_rx_trained !== 1'b0 || status_count != 0) fail("the first training ended before the link reset pulse");
+      pulse_ns = 1000;
+      host_pulse_reset("sb_link_reset_n in the first training");
+      `WAIT_FOR(host_state == HOST_TRAIN, 2, "the end of the pulse")
+      losses_allowed = 1'b0;
+      loss_expected[CAUSE_LINK_RESET]++;
+    end
+    `WAIT_FOR(link_ready(), 300, "the first training to end")
+    note($sformatf("link up %0.1f us after power-up", link_up_time / 1000.0));
+    if (status_epochs.size() != 1 || status_epochs[0] != epoch) begin
+      fail($sformatf("first STATUS after power-up has epoch %0d, expected %0d", host_epoch, epoch));
+    end
+    expect_cause(CAUSE_CONFIG, "first STATUS after power-up");
+    register_read(REG_LINK_STATUS, value);
+    if (value[2:0] != 3'b111 || value[15:8] != 8'(epoch)) begin
+      fail($sformatf("LINK_STATUS 0x%08x, expected epoch %0d", value, epoch));
+    end
+    register_expect(REG_FAULT, 32'h0, "FAULT after power-up");
+    if (sb_irq_n === 1'b0) fail("sb_irq_n asserted after power-up");
+    loss_counters_expect("after the first training");
+  endtask
+
+  // One IDLE packet, then idle words only, so the card's watchdog counts from the end of that packet on the pairs
+  task automatic host_quiet_from(output realtime quiet_end);
+    logic [31:0] none [$];
+    host_quiet = 1'b1;
+    queue_packet(IDLE, 8'h00, 2'd0, 1'b0, 8'd0, none);
+    while (tx_queue.size() > 0 || packet_started) @(host_word_strobe);
+    quiet_end = last_packet_sent + 16.0;
+  endtask
+
+  // A clock plan set just after a word start stops the clock at the word start after the next, and the last edge
+  // is the last bit boundary of the word before
+  task automatic clock_plan_start(input realtime moment, input int plan [$], output realtime stopped);
+    wait_until(moment - 14.0);
+    clock_plan = plan;
+    @(host_word_strobe);
+    #9.0;
+    stopped = last_rx_clock_edge;
+  endtask
+
+  task automatic wait_deadline(input realtime deadline);
+    if ($realtime < deadline) #(deadline - $realtime);
+  endtask
+
+  // Link up and idle, and the forwarded clock stopped 2.15 to 2.5 us after the host's last packet for 3 us. The
+  // receive watchdog runs out first and gives the STATUS its cause, but the stop began while the receiver was
+  // trained, so rx_clock_lost is set and a loss is counted under cause 1 as well. At 2.1 us the watchdog runs out
+  // about 4.11 us after the packet and the clock monitor within a few oscillator cycles of it, so the STATUS cause
+  // would depend on the cycle.
+  task automatic scenario_watchdog_clock_stop(input int offsets [$]);
+    bring_up();
+    pulse_on_fall = 1'b0;
+    losses_allowed = 1'b1;
+    foreach (offsets[index]) begin
+      int          epoch_before;
+      int          losses_before;
+      int          steps;
+      realtime     quiet_end;
+      realtime     stopped;
+      logic [31:0] value;
+      string       what;
+      what = $sformatf("a 3 us clock stop %0d ns after the host's last packet", offsets[index]);
+      epoch_before = host_epoch;
+      losses_before = losses;
+      host_quiet_from(quiet_end);
+      clock_plan_start(quiet_end + offsets[index], '{-375}, stopped);
+      note($sformatf("forwarded clock stopped %0.0f ns after the host's last packet ended", stopped - quiet_end));
+      `WAIT_FOR(losses > losses_before, 3, "the watchdog loss")
+      host_quiet = 1'b0;
+      note($sformatf("sb_rx_trained fell %0.0f ns after the host's last packet, %0.0f ns into the stop",
+                     rx_trained_fall - quiet_end, rx_trained_fall - stopped));
+
+      // rx_clock_lost 2 us into the stop, and sb_irq_n with the reset IRQ_ENABLE
+      wait_deadline(stopped + 2000.0);
+      while (sb_irq_n !== 1'b0 && $realtime < stopped + 2500.0) #10.0;
+      if (sb_irq_n !== 1'b0) fail($sformatf("%s: sb_irq_n not asserted 2.5 us into the stop", what));
+      else note($sformatf("sb_irq_n asserted %0.0f ns into the stop", $realtime - stopped));
+      wait_deadline(stopped + 3000.0);
+      train_restart = $realtime;
+
+      wait_link_back(epoch_before, what);
+      steps = (host_epoch - epoch_before + 256) % 256;
+      note($sformatf("%s: epoch %0d after %0d, cause %0d", what, host_epoch, epoch_before, last_status_cause));
+      expect_cause(CAUSE_WATCHDOG, what);
+      if (steps != 2) fail($sformatf("%s: epoch advanced by %0d, expected 2 (watchdog and clock)", what, steps));
+      register_expect(REG_FAULT, 32'h2, {what, ": FAULT"});
+      register_read(REG_IRQ_STATUS, value);
+      if (!value[0]) fail($sformatf("%s: IRQ_STATUS 0x%08x without the fault bit", what, value));
+      if (sb_irq_n !== 1'b0) fail($sformatf("%s: sb_irq_n released with FAULT set", what));
+      loss_expected[CAUSE_WATCHDOG]++;
+      loss_expected[CAUSE_CLOCK]++;
+      loss_counters_expect({"after ", what});
+      register_write(REG_FAULT, 32'h3);
+      register_write(REG_IRQ_STATUS, 32'h6);
+      #200.0;
+      if (sb_irq_n === 1'b0) fail($sformatf("%s: sb_irq_n still asserted after clearing FAULT", what));
+    end
+    losses_allowed = 1'b0;
+  endtask
+
+  // Three stops of 1.904 us with 96 ns of clock between them, the first placed so that the watchdog runs out in
+  // the second. The forwarded clock is never gone for 2 us, so FAULT stays clear and no loss has cause 1, although
+  // the receive edge clock start sequence after the watchdog's loss may hold clk_rx through the 96 ns.
+  realtime irq_asserted_at;
+
+  always @(negedge sb_irq_n) irq_asserted_at = $realtime;
+
+  task automatic scenario_clock_stops_no_fault(input int starts [$]);
+    bring_up();
+    pulse_on_fall = 1'b0;
+    losses_allowed = 1'b1;
+    foreach (starts[index]) begin
+      int          epoch_before;
+      int          losses_before;
+      realtime     quiet_end;
+      realtime     stopped;
+      realtime     case_start;
+      logic [31:0] value;
+      string       what;
+      what = $sformatf("three 1.904 us clock stops from %0d ns after the host's last packet", starts[index]);
+      epoch_before = host_epoch;
+      losses_before = losses;
+      case_start = $realtime;
+      host_quiet_from(quiet_end);
+      clock_plan_start(quiet_end + starts[index], '{-238, 12, -238, 12, -238}, stopped);
+      `WAIT_FOR(losses > losses_before, 8, "the watchdog loss")
+      host_quiet = 1'b0;
+      note($sformatf("sb_rx_trained fell %0.0f ns after the host's last packet, %0.0f ns into the second stop",
+                     rx_trained_fall - quiet_end, rx_trained_fall - stopped - 2000.0));
+      if (rx_trained_fall < stopped + 2000.0 || rx_trained_fall > stopped + 3904.0) begin
+        fail($sformatf("%s: the watchdog loss came outside the second stop, so the case was not exercised", what));
+      end
+      `WAIT_FOR(clock_plan_words == 0 && clock_plan.size() == 0, 8, "the last stop to end")
+      train_restart = $realtime;
+      wait_link_back(epoch_before, what);
+      expect_cause(CAUSE_WATCHDOG, what);
+      register_expect(REG_FAULT, 32'h0, {what, ": FAULT"});
+      register_read(REG_IRQ_STATUS, value);
+      if (value[0]) fail($sformatf("%s: IRQ_STATUS 0x%08x with the fault bit", what, value));
+      if (irq_asserted_at > case_start) fail($sformatf("%s: sb_irq_n asserted at %0.0f ns", what, irq_asserted_at));
+      loss_expected[CAUSE_WATCHDOG]++;
+      loss_counters_expect({"after ", what});
+    end
+    losses_allowed = 1'b0;
+  endtask
+
+  // One object on each lane as the first after power-up, or as the first after a core reset with no traffic
+  // before it and 50 us idle after the link is back, with the lanes' pipelines at their start values
+  task automatic scenario_first_objects(input bit core_reset);
+    string names [$];
+    names = short_form ? '{"random_4k", "text_4k"} : '{"random_4k", "text_4k", "random_8k", "text_8193", "text_16385"};
+    sb_board_reset_n = 1'b1;
+    `WAIT_FOR(link_ready(), 300, "the first training to end")
+    if (core_reset) begin
+      int epoch_before;
+      epoch_before = host_epoch;
+      pulse_on_fall = 1'b0;
+      losses_allowed = 1'b1;
+      register_write(REG_SOFT_RESET, 32'h4);
+      #2000.0;
+      register_write(REG_SOFT_RESET, 32'h0);
+      train_restart = spi_last_rise;
+      wait_link_back(epoch_before, "a core reset");
+      expect_cause(CAUSE_CORE_RESET, "core reset");
+      losses_allowed = 1'b0;
+      #50000.0;
+    end
+    for (int lane = 0; lane < 3; lane++) void'(submit(names[random_range(0, names.size() - 1)], lane));
+    wait_all_ended(400);
+    foreach (objects[index]) begin
+      note($sformatf("%s opened at %0.1f us", objects[index].describe(), objects[index].opened_at / 1000.0));
+      if (!core_reset && objects[index].opened_at > 200000.0) begin
+        fail($sformatf("%s opened more than 200 us after power-up", objects[index].describe()));
+      end
+    end
+  endtask
+
+  // 11. Repeat-table mode
 
   // The same objects with the mode on, off, and on again after a ctrl reset
   task automatic scenario_repeat_modes();
@@ -1533,6 +1724,10 @@
     if (handle != 0) $fclose(handle);
     if (handle_off != 0) $fclose(handle_off);
     note($sformatf("%0d objects, %0d good frames written, %0d losses", objects.size(), written, losses));
+    if (link_up_lag_min <= link_up_lag_max) begin
+      note($sformatf("sb_link_up rose %0d times, %0.0f to %0.0f ns after the CRC word of the STATUS at the pins",
+                     link_up_rises, link_up_lag_min, link_up_lag_max));
+    end
   endfunction
 
   task automatic finish_run();
@@ -1583,6 +1778,12 @@
       "repeat_modes": scenario_repeat_modes();
       "repeat_switch": scenario_repeat_switch();
       "repeat_abort": scenario_repeat_abort();
+      "power_up_start": scenario_power_up_start(1'b0);
+      "power_up_link_reset": scenario_power_up_start(1'b1);
+      "watchdog_clock_stop": scenario_watchdog_clock_stop(short_form ? '{2150, 2500} : '{2150, 2200, 2300, 2400, 2500});
+      "clock_stops_no_fault": scenario_clock_stops_no_fault(short_form ? '{300} : '{300, 450, 1100});
+      "first_objects": scenario_first_objects(1'b0);
+      "core_reset_objects": scenario_first_objects(1'b1);
       default: fail($sformatf("unknown scenario %s", scenario));
     endcase
   endtask

@@ -32,10 +32,28 @@ module tb_xcheck;
 
   always #1.0 if (checking) check_outputs();
 
-  // One register read in four states: ID through the SPI port
-  task automatic read_id(output logic [31:0] value);
+  // Start values 1 ns in, before any clock edge, from the checks that run.py adds to every module of the netlist
+  integer start_checks = 0;
+  integer start_failures = 0;
+
+  initial begin
+    if ($test$plusargs("start_values")) begin
+      #2.0;
+      $display("xcheck: %0d flip-flops read at 1 ns, %0d of them not at their declared start value or unknown",
+               start_checks, start_failures);
+      if (start_checks == 0) $display("FAIL xcheck: no flip-flop read at 1 ns");
+      if (start_checks == 0 || start_failures != 0) failures = failures + 1;
+      if ($test$plusargs("start_only")) begin
+        if (failures == 0) $display("PASS xcheck");
+        $finish;
+      end
+    end
+  end
+
+  // Register reads in four states through the SPI port
+  task automatic read_register(input logic [6:0] address, output logic [31:0] value);
     logic [47:0] mosi;
-    mosi = {1'b1, 7'h00, 40'h0};
+    mosi = {1'b1, address, 40'h0};
     spi_cs_n = 1'b0;
     spi_mosi = mosi[47];
     #50.0;
@@ -54,20 +72,29 @@ module tb_xcheck;
   // +no_board_reset leaves the reset pin high from the start, which must show unknown outputs
   initial begin
     logic [31:0] id;
+    logic [31:0] link_status;
     sb_board_reset_n = $test$plusargs("no_board_reset") ? 1'b1 : 1'b0;
     #100.0;
     checking = 1'b1;
     #900.0;
     sb_board_reset_n = 1'b1;
     #(run_ns - 6000.0);
-    read_id(id);
+    read_register(7'h00, id);
     if (id !== 32'h5A530011) begin
       failures = failures + 1;
       $display("FAIL xcheck: ID reads %h", id);
     end
     #100.0;
-    $display("xcheck: %0d samples of sb_rx_trained, sb_link_up, sb_irq_n, spi_miso and the tx pairs from 0.1 to %0.1f us, ID %h",
-             checks, $realtime / 1000.0, id);
+
+    // The supervisor's epoch and flags before the first training ends: no loss, so all zero
+    read_register(7'h04, link_status);
+    if (link_status !== 32'h0) begin
+      failures = failures + 1;
+      $display("FAIL xcheck: LINK_STATUS reads %h before the first training has ended", link_status);
+    end
+    #100.0;
+    $display("xcheck: %0d samples of sb_rx_trained, sb_link_up, sb_irq_n, spi_miso and the tx pairs from 0.1 to %0.1f us, ID %h, LINK_STATUS %h",
+             checks, $realtime / 1000.0, id, link_status);
     if (failures == 0) $display("PASS xcheck");
     else $display("FAIL xcheck: %0d failures", failures);
     $finish;

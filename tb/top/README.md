@@ -8,18 +8,22 @@ in Verilator with the ECP5 models in `sim/ecp5`, and a short four-state run in I
 reset.
 
 ```
-make -C tb/top          # lint, the CI set and the four-state run, 7 to 10 minutes with the build
-make -C tb/top full     # every scenario, 4 to 11 minutes with the build on 3 cores
+make -C tb/top          # lint, the CI set and the four-state run, about 5 minutes after the build
+make -C tb/top full     # every scenario on 3 cores
 make -C tb/top model    # every scenario against the card model, and planted card faults, about 7 minutes
 ```
+
+The Verilator build takes 11 to 22 minutes on 3 cores of a loaded machine and is redone only when a source, an
+include or the command changes. In `make full` the clock stop scenarios and the 96 runs with random start values
+take about 5 minutes on their own.
 
 `run.py` writes the test objects and the model's frames with repeat-table mode on and off (`prepare.py`), builds
 once into `build/top/dut`, runs the scenarios three at a time and checks each one's frames again in Python
 (`check_frames.py` for the frames coded with the mode on, and `run.py` itself for those coded with it off). It
 prints one PASS or FAIL line per scenario and a final `N passed, M failed` line, and exits 1 on any failure. A
 scenario passes only with its PASS line from the simulator, exit status 0, no FAIL line and frames that check.
-`run.py full --only NAME` runs chosen scenarios alone. Each run's log is `build/top/dut/NAME/run.log`. `TOP_OUT`
-moves `build/top` elsewhere.
+`run.py full --only NAME` runs chosen scenarios alone, and a run with random start values is chosen by its own name
+(`power_up_start_seed3`). Each run's log is `build/top/dut/NAME/run.log`. `TOP_OUT` moves `build/top` elsewhere.
 
 ## Host bridge model
 
@@ -36,6 +40,8 @@ The model follows the link sections and the host bridge assumptions of the inter
 | Frames | DATA is gathered by tag, a good END must give the frame's length with zero padding, an abort END a reason and length 0. A STATUS ends every frame opened before it that has no END. |
 | Loss | On any error from the card the host stops taking packets, zeroes its credits and slot records, and pulses `sb_link_reset_n` low for 1.2 us, 300 ns after the error. A fall of `sb_rx_trained` is a loss too. Some scenarios retrain without the pulse on that fall, so that the STATUS shows the card's own cause. |
 | Dropouts | The forwarded clock stops for whole words, with an idle word before the stop and an idle last word, because the card samples through DELAYF up to two bits behind the clock. Packets start inside a dropout only if they end in it, so the card loses whole packets. |
+| Clock stops | A plan of word counts, stopped and running in turn, gates the forwarded clock from the next word start on, with no idle word added and no packet rule. The clock stop scenarios use it with the host sending idle words only. |
+| Sideband | The host reads `sb_rx_trained` from 1 ns after the first oscillator edge, because before it the pins hold their start values. |
 
 The board controller runs SCK at 10 MHz in mode 0 with the minimum times of the SPI timing table. It checks that
 MISO is 0 outside read data, and holds `sb_board_reset_n` low for 1 us at the start.
@@ -69,9 +75,17 @@ MISO is 0 outside read data, and holds `sb_board_reset_n` low for 1 us at the st
 | repeat_switch | Three `repeat_all` objects on lane 0, with COMPRESSION written to 0 while the first is in the lane and to 1 while the second is. Frames in modes on, off and on, the bit sampled as 1, 0, 1 at the object starts, and a later block of the first and of the second object coded while the next one was already started in the other mode | yes |
 | repeat_abort | Objects aborted after their first block, each followed by the same object on its lane, whose first block must not repeat a table of the aborted frame: DATA for the queued object with the second block in the match finder (reason 5, `repeat_all` on lane 0, `hard_16385` on lane 2), and DATA past the length in the packet of the last byte of `text_16385`, with its second 8 KB block already closed (reason 4, lane 1) | |
 | lock_loss_in_start, slip_in_training | PLL lock lost during the transmit clock start of an earlier loss (first cause kept, epoch two further on); a TRAIN pattern that slips every 200 ns for 8 us (training restarts, link up within 100 us of the last slip) | |
+| watchdog_clock_stop | Link up and idle. The host's last packet (an IDLE) ends at T, only idle words follow, and the forwarded clock stops at T + 2.15, 2.2, 2.3, 2.4 and 2.5 us for 3 us. The watchdog runs out first (about T + 4.11 us), so the STATUS gives cause 2. The stop began while the receiver was trained, so FAULT reads 0x2, IRQ_STATUS bit 0 is set, `sb_irq_n` is low within 2.5 us of the stop with IRQ_ENABLE at its reset value, a loss is counted under cause 1 as well as cause 2, and the epoch advances by two | 2.15 and 2.5 us |
+| clock_stops_no_fault | Three stops of 1.904 us with 96 ns of clock between them, the first 0.3, 0.45 and 1.1 us after the host's last packet, so that the watchdog runs out in the second stop (0.1 us before its end in the first case). Cause 2, FAULT and IRQ_STATUS bit 0 clear, `sb_irq_n` never asserted, and no loss under cause 1 | 0.3 us |
+| power_up_start, power_up_link_reset | With random start values (below), `sb_board_reset_n` high throughout. The first STATUS carries epoch 0 and cause 0 and LINK_STATUS reads epoch 0, or after one 1 us pulse of `sb_link_reset_n` 50 us into the first training, epoch 1 and cause 0 with the loss counted under cause 7 | 8 seeds each |
+| first_objects, core_reset_objects | With random start values, one object on each lane, `random_4k`, `text_4k`, `random_8k`, `text_8193` or `text_16385` chosen by the seed, as the first after power-up (opened within 200 us of it), and as the first after a core reset with no traffic before it and 50 us idle after the link is back | 8 seeds each, 4 KB objects |
 
 Scenarios with a loss send the objects in flight again and expect them good. The case "Each reset alone" of that
 table is covered by the reset scenarios.
+
+The watchdog runs out about 4.11 us after the end of the host's last packet at the pins, and the clock monitor
+2.02 us after the last clock edge, so a stop at T + 2.1 us brings the two within a few oscillator cycles of each
+other and the STATUS cause would depend on the cycle. The lowest stop is therefore at T + 2.15 us.
 
 The pins do not show when a lane starts an object or which block its back end codes, so repeat_switch watches
 lane 0 through its hierarchy. At every object start it records the bit the lane samples, and at the end of every
@@ -92,10 +106,50 @@ the release of `sb_link_reset_n` or of the reset bit, from the oscillator's retu
 from the host's return to TRAIN. Each good frame is written to `build/top/dut/NAME/` and checked by
 `check_frames.py` against `zmodel.compress` and through `zdec`.
 
+Every rise of `sb_link_up` is checked against the STATUS of its training at the transmit pins. A receiver of its own
+in `host_bridge.svh` reads the pairs, because the host model resets its receiver at a loss and may drop a STATUS on
+purpose. It trains again on the card's TRAIN after every fall of `sb_rx_trained` and after every stop of `tx_clk_p`,
+which can cut a word, finds packets by their lengths and takes a STATUS as sent when its CRC word checks. The rise
+may lead that receiver's CRC word by the output pipeline only, which is 23 ns from the framer's word register:
+
+| Stage | Time after the framer's word register takes the CRC word |
+|---|---|
+| ODDRX2F takes the word at the next `clk_tx` edge | 8 ns |
+| ODDRX2F starts it on the pair at the edge after | 16 ns |
+| The last of its four bits starts | 22 ns |
+| The watch receiver samples that bit, 1 ns after its clock edge | 23 ns |
+
+A rise more than 24 ns (the pipeline and 1 ns) ahead of the CRC word, which is a rise before the CRC word has left
+the framer, fails, and so does a rise with no STATUS since `sb_rx_trained` last fell or one more than 100 ns after
+the CRC word. The 100 ns allows the flag's crossing into the oscillator domain (a flop on `clk_tx`, the two-flop
+synchronizer and the pin's flop). Each run ends with a note of the range of lags seen. Rises before the first
+oscillator edge are start values and are not checked.
+
 Link counters are checked against windows, because a packet may cross the link while the copy is taken. RX_PACKETS
 must lie between the numbered packets sent before the SNAPSHOT write and those sent 400 ns after it, plus the TRAIN
 packet on the link when `sb_rx_trained` rose. TX_PACKETS includes the TRAIN packets the card sent, so it is checked
 to be at least the packets taken by the host and at most 8 more.
+
+## Random start values
+
+The RTL build uses `--x-initial unique` and `--x-assign unique`. A run without further options starts every variable
+that has no declared value at zero, as before. A run with `+verilator+rand+reset+2 +verilator+seed+N` starts each one
+at a random value drawn from N, which stands for the flip-flops whose asynchronous reset has not acted yet at the
+first edge of their domain, and the same N seeds the testbench (`+seed=N`), which picks the objects. These runs also
+pass `+verilator+error+limit+100`, so an `$error` in the RTL does not end the run at once and every check that fires
+shows in the log. A `%Error` line fails any run.
+
+| Scenario | `make` (CI) | `make full` |
+|---|---|---|
+| power_up_start | seeds 1 to 8 | seeds 1 to 32 |
+| power_up_link_reset | seeds 1 to 8 | seeds 1 to 32 |
+| first_objects | seeds 1 to 8, 4 KB objects | seeds 1 to 16, 4 to 16 KB |
+| core_reset_objects | seeds 1 to 8, 4 KB objects | seeds 1 to 16, 4 to 16 KB |
+
+A seed gives the same start values to every scenario, so `power_up_start_seed5` and `first_objects_seed5` begin
+alike. Against the card model these runs keep only `+seed=N`, because the model's own variables expect to start at
+zero. Any change to the RTL's variables moves the values a seed gives, so a seed proves nothing on its own and the
+sets are kept large.
 
 ## Four-state run
 
@@ -105,8 +159,18 @@ port and statement forms), so `run.py` elaborates `slice_top` with yosys `read_s
 experimental in yosys, and without it Icarus needs more than four minutes to compile the flat netlist.
 `tb_xcheck.sv` resets the slice for 1 us, sends TRAIN, and checks `sb_rx_trained`, `sb_link_up`, `sb_irq_n` (with
 the board's pull-up), `spi_miso`, `tx_clk_p` and `tx_data_p` for unknown values every nanosecond from 0.1 us to
-40 us, past PLL lock, then reads ID through the SPI port. The elaborated netlist is not the RTL, and its unknown
-values can spread differently from the RTL's.
+45 us, past PLL lock. At 35 us it reads ID through the SPI port, and then LINK_STATUS, which must read 0 because no
+training has ended by then and no loss has come, so the supervisor's epoch and flags must be known. The elaborated
+netlist is not the RTL, and its unknown values can spread differently from the RTL's.
+
+The run without the board reset also checks start values. `run.py` adds a block to every module of the netlist that
+reads each flip-flop 1 ns into the run, before any clock edge. A flip-flop with a declared value must hold exactly
+that value, and one without must be unknown in every bit, because a synchronizer that starts asserted gives no reset
+edge. The netlist has 3,530 flip-flops. The ECP5 flop model in `sim/ecp5/TRELLIS_FF.v` declares its power-up value
+on `Q`, because a value set in an initial block is an event at time 0, which would give the osc and core domains a
+reset edge at time 0 through the last stages of `reset_sync_copies` and start 168 flip-flops at their reset values.
+The run gives no flip-flop a start value of its own. The bad input for the check is a copy of the checked netlist in which the framer's `state` is given a start
+value the RTL does not declare.
 
 ## Card model
 
@@ -121,12 +185,12 @@ on the oscillator, because the scenarios check resets, losses and training at th
 | Part | Behaviour |
 |---|---|
 | Supervisor | Steps on the oscillator. PLL lock comes 20 us after the oscillator is steady (`+ehxplll_lock_ns` as for the RTL's PLL model), and the PLL clock domains leave reset 1,024 cycles later, after configuration as after a board reset. The link reset pin is taken after 2 flops and 6 equal samples, and released after 16. Each loss advances the epoch once the first training has begun, the STATUS gives the first loss since `sb_link_up` last rose (a board reset always sets 12), and each loss is counted under its own cause. |
-| Receiver | Trains after 44 us of the unbroken TRAIN pattern, and starts again at any word that breaks it. Slipped idle words after a failed header or CRC word are a loss of word alignment. The clock monitor (2 us) and the receive watchdog (4 us) are as documented. |
+| Receiver | Trains after 44 us of the unbroken TRAIN pattern, and starts again at any word that breaks it. Slipped idle words after a failed header or CRC word are a loss of word alignment. The clock monitor (2 us) and the receive watchdog (4 us) are as documented. The monitor watches the forwarded clock at the pins and sets rx_clock_lost when the receiver was trained at the last edge, even if a loss has reset the receiver since. |
 | Transmitter | `tx_clk_p` stops for 27 oscillator cycles (270 ns) at every loss that raises the transmit hold, which is every loss except an rx reset alone, and stays low while the PLL is unlocked. The pairs are low while the transmit side is in reset. TX_PACKETS counts numbered headers as they leave, and purged packets are never counted. |
 | Dispatcher | OPEN checks in the documented order with six frames per lane, ten input entries per lane (a DATA packet that finds them held is an overrun, cause 15), and DATA before its lane's full grant dropped with no entry. PROTOCOL_ERRORS counts the documented events. |
 | Registers | A frame whose CS_N fell in a ctrl reset is ignored to its end. A snapshot copies each domain out of reset, and sets the stale bit of any other after 20.5 us. Counters are cleared by the resets of their own domains only. |
 
-`make model` runs every scenario against it and then thirteen copies with one rule broken each
+`make model` runs every scenario against it and then sixteen copies with one rule broken each
 (`+card_fault=NAME`), each of which must fail the scenario named for it in `run.py`. Two changes to the scenarios
 came with the model. reset_link now checks the sideband against the 100 ns of the interface document instead of
 0.2 us. The soft reset scenarios check the loss against the 200 ns of the interface document instead of 220 ns.
@@ -143,6 +207,8 @@ old ones. The run and the scenarios that catch each fault are in `runs/2026-12-2
 | COMPRESSION never written in repeat_switch (`+no_switch`) | the overlap counts of the lane probe | `make full` and `make model` |
 | Frames of repeat_switch coded with the mode on, given to the check for frames coded with it off | `run.py` | `make`, every run |
 | No board reset, on a netlist with the flip-flops' power-up values removed | unknown `sb_irq_n` in the four-state run | `make`, every run |
+| A start value the RTL does not declare, on the framer's `state` | the start-value check of the four-state run | `make`, every run |
+| Card faults `early_link_up` (`sb_link_up` with the STATUS header, 31 ns ahead of its CRC word), `clock_lost_when_trained` (rx_clock_lost only while the receiver is still trained) and `clock_stopped_in_start` (the monitor misses the forwarded clock while the receive side is held after a loss, as one behind a stopped ECLKSYNCB would) | the `sb_link_up` check in smoke, watchdog_clock_stop and clock_stops_no_fault | `make model` |
 | Card faults: a flipped frame byte, END length one too long, an END sent twice, a full grant of 11, no keepalive, a skipped sequence number, a good END after a loss, no END aborts after a loss, a repeated epoch, retraining in 120 us, COMPRESSION kept through a ctrl reset, the link reset pin taken after 12 samples, a soft reset bit seen 195 ns late | frame compare, length check, exactly-one-end check, grant check, idle-run check, sequence check, loss checks, epoch check, retrain time, register check, sideband bound, soft reset bound | `make model` |
 | Host model errors while it was brought up: a CRC over a cut TRAIN, a dropout that cut a packet, RX_PACKETS outside a window that missed a keepalive | CRC, sequence and counter checks | by hand |
 
@@ -161,6 +227,21 @@ pin shows on the sideband one oscillator cycle later (10 ns). In the release 1.1
 | `sb_rx_trained` after the last forwarded clock edge | 2,018 ns | 2.1 us |
 | Watchdog loss after the last intact packet sent | 4.09 us | 4 us at the card, 4.5 us checked |
 | `sb_irq_n` released after the 40th SCK edge of the FAULT write | 150 ns | 160 ns (60 ns port delay and 100 ns) |
+
+## Checks seen to fail
+
+Each check below was seen to fail on the RTL of commit 29bdd7b, which each of them was written to catch, and passes
+on the RTL of this tree.
+
+| Check | Runs | Cause |
+|---|---|---|
+| `sb_link_up` against the STATUS at the pins | every scenario, at every training: the rise came 41 to 71 ns ahead of the CRC word | `link_up` was raised as the STATUS's last word was written into the transmit FIFO, before the framer had sent the packet |
+| First STATUS and LINK_STATUS after power-up | power_up_start seeds 4, 10, 16, 25, 26, 30 (epoch 1, cause 12), power_up_link_reset seeds 4, 10, 16, 25, 26, 30 (epoch 2, cause 12) and 5, 17, 21, 27, 31, 32 (cause 7) | `first_release` and `cause_open` in `supervisor.sv`, which have no reset, were updated at the first oscillator edge, before the asynchronous reset of the flops they read had acted |
+| rx_clock_lost after a watchdog loss | watchdog_clock_stop at every stop time: FAULT 0, `sb_irq_n` released, no loss under cause 1, epoch advanced by one | `rx_clock_lost_event` in `supervisor.sv` needed `rx_trained_sync`, which the watchdog's loss had already cleared |
+| Stale-head checks of the match finder | first_objects and core_reset_objects seeds 2, 3, 12, 13 and 16 ("head of an earlier object carries the current generation" or "taken as a candidate", lane 0 or 1, within 1 us of the OPEN) | the checks in `mf_hash_heads.sv` judged `stale`, `bank_old_5`, `old_6` and `position_6` in slots that held no position of the object yet |
+| Range checks of the table builder and encoder | every run with random start values, at the first core clock edges (20.11 to 20.16 us), in reset | the simulation checks in `tab_code.sv` and `encoder.sv` judged registers of a pipeline that has no reset, before the core domain's reset state had reached them |
+| Start values in the four-state run | xcheck with no board reset: 168 of 3,530 flip-flops | `sim/ecp5/TRELLIS_FF.v` set `Q` in an initial block; it now declares it |
+| LINK_STATUS in the four-state run | both xcheck runs, once the flop model declares its value: LINK_STATUS reads 0x0000xx00 and MISO is unknown | the same `first_release` in `supervisor.sv`, which took the unknown `rx_state` at the first edge and made the epoch and cause unknown |
 
 ## Not covered
 

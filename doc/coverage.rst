@@ -71,11 +71,10 @@ What is not measured
 Results
 -------
 
-``make coverage-full`` on commit 648a832 counted 4,152 of 4,167 lines, 99.6%, with every testbench of the form
-passing, and missed the fifteen lines listed below. It was run on its own after the release run of commit d07eaa2,
-whose coverage part failed in the CDC library's planted copies for a helper script missing from its copy of the
-tree (``runs/2026-12-21-release-d07eaa2.md``). The release 1.1 run had counted 4,133 of 4,148 lines, and release
-1.0's 3,969 of 3,985.
+The release run of commit 2aacbdc (``runs/2026-12-22-release-2aacbdc.md``) counted 4,222 of 4,236 lines, 99.7%,
+in its ``coverage-full`` part, with every testbench of the form passing, and missed the fourteen lines listed below.
+``make coverage-full`` on commit 648a832 had counted 4,152 of 4,167 lines, the release 1.1 run 4,133 of 4,148, and
+release 1.0's 3,969 of 3,985.
 
 The folder table below is older. It comes from ``scripts/coverage.py --form full`` on a working tree based on commit
 5e46aac, before repeat-table mode, when the top-level testbench still failed its ``slip`` scenario (its coverage counts
@@ -109,19 +108,19 @@ during the transmit edge clock start sequence, and a bit-slip search that fails 
 Lines not covered
 -----------------
 
-Fifteen lines were not run in the full form on commit 648a832, the same lines as in the release 1.1 run. Only the two training restarts can be reached
-from the pins as the RTL stands.
+Fourteen lines were not run in the full form of the release run of commit 2aacbdc. Only the two training restarts
+can be reached from the pins as the RTL stands.
 
-.. list-table:: Lines not covered, full form, commit 648a832
+.. list-table:: Lines not covered, full form, commit 2aacbdc
    :header-rows: 1
    :widths: 35 65
 
    * - Lines
      - Why they are not covered
-   * - ``backend_sequencer.sv:206``, ``core_dispatch.sv:446``, ``core_merger.sv:301``, ``emit_block.sv:223, 245``,
-       ``table_builder.sv:310, 311``, ``xxh64.sv:520, 615, 616``
+   * - ``backend_sequencer.sv:206``, ``core_dispatch.sv:446``, ``core_merger.sv:300``, ``emit_block.sv:223, 245``,
+       ``table_builder.sv:310, 311``, ``xxh64.sv:615, 616``
      - ``default`` arms for values that their ``case`` expressions never take.
-   * - ``link_pkg.sv:25``, ``ring_pkg.sv:28``
+   * - ``link_pkg.sv:26``, ``ring_pkg.sv:28``
      - Package functions used only for constants, so they run at elaboration and never in simulation.
    * - ``core_dispatch.sv:437``
      - A header with payload that is not ignored and is neither OPEN nor DATA on lanes 0 to 2. The receiver declares

@@ -46,8 +46,9 @@ It lints every RTL top module with Verilator (all warnings on but SYNCASYNCNET, 
 the pin file against the frozen table and the specification's clock table, runs the pytest suites (model rules,
 model frames through both decoders, decoder, constraints, flow check), runs every testbench's CI form side by side
 (units, the lane, the core-side logic, the host link, the CDC library, the registers, the rate harness, and the top
-level with its four-state run), synthesizes the whole design and packs it for the device, and plants the faults
-listed in `tests/planted/faults.csv` in copies of the tree, each of which must be caught.
+level with its four-state run), synthesizes the whole design and packs it for the device, checks that no reset which
+asserts asynchronously reaches a flop it does not clear in that netlist (`scripts/reset_paths.py`), and plants the
+faults listed in `tests/planted/faults.csv` in copies of the tree, each of which must be caught.
 
 | Target | What it runs | In CI |
 |---|---|---|
@@ -58,7 +59,7 @@ listed in `tests/planted/faults.csv` in copies of the tree, each of which must b
 | `make link-timing` | the host link alone on the frozen pins with its clocks a third above their targets | no |
 | `make full` | the whole design on the frozen pins, seeds 1 to 4 with the floorplan; seed 1 is the committed seed | no |
 | `make golden`, `make flash` | the golden image on the same pins, and the flash image with its layout check | no |
-| `make crossings`, `make handoff` | the clock crossings and pad delays of the committed seed; the hand-off tables and the external timing budgets generated from them | no |
+| `make crossings`, `make handoff` | the clock crossings, reset paths and pad delays of the committed seed; the hand-off tables and the external timing budgets generated from them | no |
 | `make netlist`, `make same-address` | the smoke scenario on the synthesized netlist, and the RAM same-address cases on netlists | no |
 | `make top-full`, `make rate-full`, `make rate-pins` | every top-level scenario, the rate harness's full form, and the rate run through the pins | no |
 | `make card-model` | the top-level testbench against its own card model with planted card faults (`make -C tb/top model`) | no |
@@ -76,14 +77,15 @@ only when the content of its inputs changes.
 
 ## Status
 
-Release 1.1 (ID 0x5A530011) with the core-clock and verification work that followed it. The figures of this
-section come from `make -j6 release` in a fresh clone of commit d07eaa2 with an empty `build/`
-(`runs/2026-12-21-release-d07eaa2.md`), unless another run record is named beside them. Two of its 22 parts failed on
-testbench scripts, not on the design: the host link's planted faults on a stale text anchor, and line coverage on a
-helper script its copy of the tree lacked. Both were fixed, in commits adc70c9 and 648a832, and passed again on
-their own, as the record says. Later commits change only testbench and check scripts, documents and the generated
-hand-off tables and budgets, which that run wrote. Release 1.2 (memory protection) is specified ahead of its RTL and
-not built (see Open). The release 1.1 run itself is `runs/2026-12-21-release-1.1.md`, on commit 37ba786.
+Release 1.1 (ID 0x5A530011) with the core-clock work that followed it and the mends of five defects found after it
+(the link FIFOs' asynchronous ready at a loss and the same cause elsewhere, the link-up rise, the supervisor's start,
+the receive clock monitor after a watchdog loss, and simulation checks on unused pipeline slots). The figures of this
+section come from `make -j6 release` in a fresh clone of commit 2aacbdc with an empty `build/` and HOME
+(`runs/2026-12-22-release-2aacbdc.md`), unless another run record is named beside them. Its `link-timing` part
+failed (see Open). Later commits change only the top-level testbench and the ECP5 flop model it simulates with, and
+documents and the generated hand-off tables and budgets, which that run wrote; the new top-level tests ran on commit
+9fce062 on their own, as the record says. Release 1.2 (memory protection) is specified ahead of its RTL and not built
+(see Open). The earlier release runs are `runs/2026-12-21-release-d07eaa2.md` and `runs/2026-12-21-release-1.1.md`.
 
 Met:
 
@@ -105,30 +107,43 @@ Met:
 
   | Clock (MHz) | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
   |---|---|---|---|---|---|
-  | core | 75 | 86.66 | 87.32 | 87.12 | 90.49 |
-  | rx | 125 | 151.31 | 161.00 | 149.57 | 168.55 |
-  | tx | 125 | 166.58 | 168.01 | 165.26 | 169.92 |
-  | ctrl | 50 | 129.84 | 132.66 | 136.76 | 132.12 |
-  | osc | 100 | 112.97 | 128.97 | 109.71 | 123.87 |
+  | core | 75 | 79.65 | 80.15 | 90.25 | 82.14 |
+  | rx | 125 | 154.87 | 169.81 | 157.78 | 152.44 |
+  | tx | 125 | 154.37 | 153.14 | 170.50 | 151.10 |
+  | ctrl | 50 | 125.20 | 130.91 | 127.84 | 135.50 |
+  | osc | 100 | 117.00 | 115.21 | 125.20 | 126.28 |
 
-  The core clock is at 86.66 MHz or better on every seed, against 76.94 MHz at worst in release 1.1. The design
-  takes 61,283 TRELLIS_COMB (73.3%), 33,756 flip-flops, 154 DP16KD and 36 MULT18X18D. Runs 12 to 14 record the
-  causes and fixes (`runs/2026-12-21-full-pnr-12.md` to `-14.md`): the dispatcher's header decode picks by lane last,
+  The core clock keeps 79.65 MHz or better on every seed, against 86.66 MHz at worst before the reset mends and
+  76.94 MHz in release 1.1; its worst paths run from the dispatcher and the loss flop into the merger's receive
+  credit count with 10.2 to 10.4 ns of wire. The oscillator clock keeps 1.32 ns at worst (0.88 ns before). The design
+  takes 61,653 TRELLIS_COMB (73.7%), 33,790 flip-flops, 154 DP16KD and 36 MULT18X18D. Runs 15 and 16 are the mended
+  RTL's own runs (`runs/2026-12-21-full-pnr-15.md`, `-16.md`). Runs 12 to 14 record the core clock's causes and fixes (`runs/2026-12-21-full-pnr-12.md` to `-14.md`): the dispatcher's header decode picks by lane last,
   the lanes' abort leaves the dispatcher from a flop of its own, the match finder's late literal flag drives one
   flop, the ring's per-object state is off the reset, the supervisor's rx start takes its hold from a flop, and the
   receive slice and each lane's reset copy are placed by the logic they feed.
-- Units alone at 100 MHz out of context, every seed passing (seeds 1 to 3): match finder 119.09 to 120.77, encoder
-  138.97 to 139.53, table builder 122.61 to 128.37, XXH64 114.19 to 131.46, core-side logic 109.21 to 113.12, one
-  lane 101.33 to 109.19 MHz.
-- The host link alone on the frozen pins at 170 MHz: rx 182.88, 179.47 and 175.81 MHz, tx 202.02, 201.33 and 203.71
-  MHz on seeds 1 to 3 (`make link-timing`, `runs/2026-12-21-link-timing-5.md` for the receive fix after the
-  core-clock changes).
+- Units alone at 100 MHz out of context, every seed passing (seeds 1 to 3): match finder 118.84 to 121.46, encoder
+  138.97 to 139.53, table builder 122.61 to 128.37, XXH64 114.19 to 131.46, core-side logic 110.90 to 114.31, one
+  lane 108.31 to 109.12 MHz.
 - Hold: a design built to violate hold makes nextpnr report it and the flow fail, and a clock made in logic, whose
   hold nextpnr gets wrong, fails the flow too (`runs/2026-12-20-hold-demo.md`, `make hold-demo`).
 - Clock crossings: every crossing of the routed design is listed with its synchronizer and bounded in the routed
-  delays, 83 groups with none unexpected or over its bound, and one that no synchronizer expects, or an expected
+  delays, 81 groups with none unexpected or over its bound, and one that no synchronizer expects, or an expected
   synchronizer missing from the netlist, fails the script
   (`doc/generated/crossings.rst`).
+- Reset paths: no flop of the packed or routed netlist takes a signal from a reset that asserts asynchronously and
+  does not clear it (`scripts/reset_paths.py`, in `make test` and the hand-off; 10,000 flops judged, 23,790 without a
+  reset not judged). On commit 29bdd7b it flags 12 groups, the transmit FIFO's core side among them. Every
+  asynchronous FIFO, pulse and snapshot crossing takes its joint reset on each side through its synchronizer and two
+  more flops as a synchronous reset, so its outputs change only at its own clock edges (`tb/common` checks this).
+- Random start values: the lane's first object after power-up and after a core reset on 64 seeds (`make -C tb/lane
+  full`, 768 runs), and at the top level the first STATUS after power-up with and without a link reset pulse (32
+  seeds each) and the first objects after power-up and after a core reset (16 seeds each), every frame equal to the
+  model's (`make top-full` on commit 9fce062). The four-state run gives no flip-flop a start value other than its
+  declared one.
+- `sb_link_up` rises after the STATUS's CRC word has left the pins, checked at every training of every top-level
+  scenario, and a forwarded clock that stops while the receiver is trained sets `rx_clock_lost` and counts a cause-1
+  loss even when the receive watchdog runs out first (`watchdog_clock_stop`), while three stops of 1.904 us set no
+  fault (`clock_stops_no_fault`).
 - External timing budgets are generated from the committed seed's routed pads (`doc/generated/budget_*.rst`,
   included in the interface document), with assumed figures marked. `sb_rx_trained` and `sb_link_up` fall 95.12 ns
   after `sb_link_reset_n` at the pins against the Sideband section's 100 ns, now that the link reset's first flop and
@@ -139,11 +154,12 @@ Met:
   and staggered (`make rate-full`; the release run gave the same figures as `runs/2026-12-21-rate-repeat.md`, made on
   commit 2cb679f). Through the pins every lane took 262,151 bytes of
   hard and random data at 1.0000 per object and 0.9992 from first to last byte (`make rate-pins`).
-- The top-level testbench on the pins: every scenario of the full set passes, with frames from all three lanes equal
-  to the model's in the mode of each object, the slip of any size reported as loss of word alignment, every frame in
-  flight at a loss ended with abort, each reset alone, the register rules and retraining under 100 us
-  (`make top-full`). Against its own card model all 39 scenarios pass and each of its 13 planted card faults is
-  caught (`make card-model`, `runs/2026-12-21-card-model.md`).
+- The top-level testbench on the pins: every run of the full set passes (146 of 146 on commit 9fce062, the seeded
+  runs included), with frames from all three lanes equal to the model's in the mode of each object, the slip of any
+  size reported as loss of word alignment, every frame in flight at a loss ended with abort, each reset alone, the
+  register rules and retraining under 100 us (`make top-full`). Against its own card model every run passes and each
+  of its 16 planted card faults is caught (`make card-model` on commit 9fce062, 158 passed; the card model's earlier
+  record is `runs/2026-12-21-card-model.md`).
 - The Murphi message model of the host link passes with a lane abort at any point and catches its sixteen planted
   protocol bugs (`make model`, `runs/2026-12-21-murphi-lane-abort.md`).
 - The receive path's latency of 8 rx cycles, 9 for a pair delayed by a word, is checked by `make -C tb/link` on
@@ -162,8 +178,10 @@ Met:
 - `make -j6 release` installs what is missing, runs every part whatever the others give and ends with a table of
   parts and results. It also runs the table builder's and encoder's size against the release 1.0 baseline, the
   ratio table against the committed one, the card model, and the register and host link testbenches' planted faults.
-- CI (`bash .ci/run` in a fresh clone with an empty HOME) took 10 min 35 s on commit 2e99f81 with the testbenches
-  run side by side, against 19 min 58 s for release 1.1's landing.
+- CI (`bash .ci/run` in a fresh clone with an empty HOME) passed on commit 9fce062 in 24 min 52 s, on a machine
+  shared with the release run, over the twenty minutes CI aims at, against 10 min 35 s on commit 2e99f81 on a
+  quieter one. The new random-start and clock-stop runs add about 1.5 minutes to the top level's CI form and the
+  reset-path check about 10 s.
 - The RTL changed since release 1.0 was read a second time against the specification and the interface document,
   apart from the work that wrote it, and no fault could be shown (`doc/design_review.rst`, "Second reading"). It read
   in full the repeat decision and held records, the table builder, description, state-table and back-end sequencer
@@ -184,20 +202,25 @@ Open:
   specified without it and the configuration memory is not covered.
 - `make -C tb/registers sideband-edges` fails (6 of 115 checks) on a one-cycle rise of `sb_link_up` as a loss is
   declared (see the known issues).
+- The host link alone on the frozen pins misses its 170 MHz margin on rx on two of three seeds: rx 160.23, 178.19 and
+  151.47 MHz, tx 221.53, 204.79 and 223.16 MHz (`make link-timing`, the release run's failed part; 182.88, 179.47
+  and 175.81 MHz on rx before the reset mends). The worst rx path runs from the receive FIFO's write pointer through
+  its full compare and write enable into the deframer's read pointer enables, five logic levels with 4.7 to 5.1 ns
+  of wire. In the whole design rx keeps 152.44 MHz or better on all four seeds against its 125 MHz.
 
 ## Known issues
 
 Targets and parts:
 
-- Logic against the plan's 52,500 LUTs: 61,283 TRELLIS_COMB (73.3% of the device) in the release run of d07eaa2,
-  about 17% over, 61,087 in release 1.1, 59,874 in release 1.0 and 64,840 in run 5 before the lane's back end was
+- Logic against the plan's 52,500 LUTs: 61,653 TRELLIS_COMB (73.7% of the device) in the release run of 2aacbdc,
+  about 17% over, 61,283 in the release run of d07eaa2, 61,087 in release 1.1, 59,874 in release 1.0 and 64,840 in run 5 before the lane's back end was
   reduced. A lane alone packs to about 17,350 TRELLIS_COMB against 15,100 (`runs/2026-12-20-logic-use.md`, before the mode). The table builder uses 3
   multipliers that the plan did not give it, and XXH64 6 of its 8; the total is 36, as planned. The block RAMs came
   to 154, the plan's total.
-- The oscillator clock keeps the least margin of the five: 0.88 ns on seed 3 of the release run (109.71 MHz) and
-  0.37 ns on seed 4 of run 14 (103.87 MHz), on the supervisor's loss decode from the link's crossing into the loss
-  flop or the tx domain's hold, with 6.8 to 7.3 ns of wire. The rx start sequence's hold was taken off that decode
-  after run 12, where seed 4 missed the clock at 76.36 MHz; the loss flop and the tx hold were not.
+- The core clock now keeps the least margin of the five: 79.65 MHz on seed 1 (0.78 ns), on the dispatcher's and the
+  loss flop's paths into the merger's receive credit count with 10.2 to 10.4 ns of wire. Run 16, on the RTL before
+  the snapshot crossing's last mend, gave 88.84 MHz or better on every seed with the same floorplan. The oscillator
+  clock keeps 1.32 ns at worst (115.21 MHz on seed 2), on the loss decode into reset synchronizers' set pins.
 - Repeat-table mode's decision runs beside the spread and forms the cost difference on one shared multiplier, so
   every code is still spread into the scratch RAM; only its state-table writes are skipped. The decision pass outlasts
   the spread only in blocks of fewer than 256 sequences. In `make -C tb/table_builder measure` on commit 38a66c8 it
@@ -235,6 +258,17 @@ Specification and interface:
   gearbox bit order come from public ECP5 designs, not from the data sheet. The 128 Mbit flash is an assumed size.
 - nextpnr reads the pin file's BANK VCCIO lines without acting on them, so only `scripts/check_constraints.py`
   enforces the bank voltages.
+- For up to three of its own cycles after the other side's reset rises, a side of an asynchronous FIFO still takes
+  or offers words, because it learns of the reset through its synchronizer. Words written then are dropped with the
+  rest of the FIFO, which at a loss the interface's purge rule already covers. The requirement that no port accepts a
+  transfer while the logic behind it is in reset is kept for the port's own side.
+- The FIFO, pulse and snapshot crossings need each reset to last at least four cycles of the slower clock. Every
+  reset in the slice lasts far longer (a loss holds the link for 16 oscillator cycles), but no check of the flow
+  enforces it; `tb/common` refuses shorter resets in simulation only.
+- The snapshot crossing's ready stays high while its pending flag is held in reset and for two target cycles after
+  the target reset falls, and a request then is ignored. The register block never requests in that time.
+- The receive start sequence waits for 32 toggles of the divided receive clock with no gap, so a loss that comes
+  while the card's own start sequence has stopped that clock delays the next start by about 1 us.
 
 Verification:
 
@@ -242,6 +276,21 @@ Verification:
   100 ns before the RTL's, and it leaves out the receive FIFO filling and two losses in the same oscillator cycle.
   Three scenarios without objects pass under the frame faults and `seq_skip`, and `end_twice` passes
   `loss_credit_queued`, which was not looked into (`runs/2026-12-21-card-model.md`).
+- `scripts/reset_paths.py` does not judge flops without a reset, which the RTL's rule makes data qualified by flops
+  with one. So it does not see a torn enable into such data (the snapshot register, the skid buffers' data, the held
+  transmit words) or the supervisor's epoch and cause, which have no reset and read the loss decode that a board
+  reset clears asynchronously. It decides implication between resets from their roots only, not through the logic
+  that drives the roots, it stops at block RAMs, and flops whose synchronous reset synthesis folded into their logic
+  are judged by the reset nets found there. It has no waivers.
+- The random-start runs are two-state (Verilator draws 0 or 1 per bit), and a seed's start values move with any
+  change to the RTL's variables, so the sets are kept large rather than tied to particular seeds. The lane's range
+  checks wait a fixed 32 cycles from the start of the simulation rather than for the reset.
+- `watchdog_clock_stop` stops the clock 2.15 us after the host's last packet at the earliest, not 2.1 us, because at
+  2.1 us the watchdog and the clock monitor run out within a cycle of each other and the STATUS cause would depend on
+  the cycle. The 100 ns by which `sb_link_up` may trail the STATUS's CRC word is the testbench's own allowance for
+  the crossing into the oscillator domain.
+- The host link testbench's core stand-in never completes a packet in the cycles after a tx link reset rises, in
+  which the transmit FIFO may still take it and then drop it.
 - nextpnr times hold only within each clock. Paths between clocks are not timed for setup or hold; they are the
   crossings that `scripts/crossings.py` lists and bounds, and its bounds for levels, toggles and resets assume that
   each settles within one capture period. Its cell delays are the slowest and fastest of each cell kind in the

@@ -179,9 +179,7 @@ Met:
   parts and results. It also runs the table builder's and encoder's size against the release 1.0 baseline, the
   ratio table against the committed one, the card model, and the register and host link testbenches' planted faults.
 - CI (`bash .ci/run` in a fresh clone with an empty HOME) passed on commit 9fce062 in 24 min 52 s, on a machine
-  shared with the release run, over the twenty minutes CI aims at, against 10 min 35 s on commit 2e99f81 on a
-  quieter one. The new random-start and clock-stop runs add about 1.5 minutes to the top level's CI form and the
-  reset-path check about 10 s.
+  shared with the release run, and on commit 4df5906 in 29 min 16 s with nothing else running.
 - The RTL changed since release 1.0 was read a second time against the specification and the interface document,
   apart from the work that wrote it, and no fault could be shown (`doc/design_review.rst`, "Second reading"). It read
   in full the repeat decision and held records, the table builder, description, state-table and back-end sequencer
@@ -202,6 +200,10 @@ Open:
   specified without it and the configuration memory is not covered.
 - `make -C tb/registers sideband-edges` fails (6 of 115 checks) on a one-cycle rise of `sb_link_up` as a loss is
   declared (see the known issues).
+- CI takes 25 to 29 minutes, over the twenty it aims at (10 min 35 s on commit 2e99f81). The top-level testbench's
+  Verilator build, now made with `--x-initial unique --x-assign unique` for the random-start runs, took 1,241 s
+  against 639 s before in one measurement, and the new random-start and clock-stop runs add about 1.5 minutes; the
+  reset-path check adds about 10 s. Which of the two flags costs the build time was not measured.
 - The host link alone on the frozen pins misses its 170 MHz margin on rx on two of three seeds: rx 160.23, 178.19 and
   151.47 MHz, tx 221.53, 204.79 and 223.16 MHz (`make link-timing`, the release run's failed part; 182.88, 179.47
   and 175.81 MHz on rx before the reset mends). The worst rx path runs from the receive FIFO's write pointer through

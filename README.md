@@ -202,8 +202,9 @@ Open:
   declared (see the known issues).
 - CI takes 25 to 29 minutes, over the twenty it aims at (10 min 35 s on commit 2e99f81). The top-level testbench's
   Verilator build, now made with `--x-initial unique --x-assign unique` for the random-start runs, took 1,241 s
-  against 639 s before in one measurement, and the new random-start and clock-stop runs add about 1.5 minutes; the
-  reset-path check adds about 10 s. Which of the two flags costs the build time was not measured.
+  against 639 s in `make -C tb/top` on the RTL of commit 29bdd7b with and without the new testbench, on a shared
+  machine, and the new runs took 272 s against 180 s there; the reset-path check adds about 10 s (7.3 s in `make
+  reset-paths` with synthesis done). Which of the two flags costs the build time was not measured.
 - The host link alone on the frozen pins misses its 170 MHz margin on rx on two of three seeds: rx 160.23, 178.19 and
   151.47 MHz, tx 221.53, 204.79 and 223.16 MHz (`make link-timing`, the release run's failed part; 182.88, 179.47
   and 175.81 MHz on rx before the reset mends). The worst rx path runs from the receive FIFO's write pointer through

@@ -542,8 +542,8 @@ Protocol errors
        that object ends with END abort, reason 6.
    * - DATA whose words run past the announced length
      - The object ends with END abort, reason 4. The packet is discarded.
-   * - DATA for the lane's queued object while the object taking input still
-       lacks bytes
+   * - DATA of 1 to 16 words for the lane's queued object while the object
+       taking input still lacks bytes
      - The object taking input ends with END abort, reason 5. The packet goes
        to the queued object, which now takes input.
    * - DATA for a lane with no object taking input, or with a tag the lane
@@ -1409,8 +1409,10 @@ forwarded clock is lost. Inputs pass through two-flop synchronizers on osc and o
                      own synchronizer.                                                     starts every domain in reset by itself.
    sb_link_reset_n   Low is a loss of the link, with the outcome the link sections give.   Sampled on osc through two flops, taken as low after 6 equal samples and
                      Training starts again after release. A pulse that starts during a     as released after 16, so a pulse under 50 ns may be missed. The host
-                     board reset is no loss of its own, even if it ends after the          bridge holds it for at least 1 us (assumed).
-                     release.
+                     board reset, or less than 0.17 us after its release, is no loss of    bridge holds it for at least 1 us (assumed).
+                     its own, even if it ends after the release. One that starts 0.19 us
+                     or more after the release is a loss, and between the two either can
+                     happen.
    sb_rx_trained     High while the card's receiver is trained, low in reset and from any  Falls within 100 ns of sb_link_reset_n falling and within 2.1 us of
                      loss of the link until training ends.                                 the last rx_clk edge when the forwarded clock stops.
    sb_link_up        High while both directions are trained and the STATUS packet of the   Falls with sb_rx_trained on those two events.

@@ -148,9 +148,22 @@ module cdc_fifo #(
     if (write_side_reset) read_pointer_at_write <= '0;
     else read_pointer_at_write <= from_gray(read_pointer_gray_at_write);
   end
-  assign full         = (write_pointer ^ read_pointer_at_write) == (DEPTH_LOG + 1)'(DEPTH);
-  assign write_ready  = write_running && read_running_at_write && !full;
-  assign write_enable = write_valid && write_ready;
+
+  // Ready is a flop, because the writer's enables hang on it. It is set for the next cycle from the fill after
+  // this cycle's write, with the read pointer as it is now, and it rises a cycle after the running flags.
+  logic full_after_write;
+
+  assign full             = (write_pointer ^ read_pointer_at_write) == (DEPTH_LOG + 1)'(DEPTH);
+  assign full_after_write = ((write_pointer + 1'b1) ^ read_pointer_at_write) == (DEPTH_LOG + 1)'(DEPTH);
+  assign write_enable     = write_valid && write_ready;
+
+  always_ff @(posedge write_clk) begin
+    if (write_side_reset) begin
+      write_ready <= 1'b0;
+    end else begin
+      write_ready <= write_running && read_running_at_write && !(write_enable ? full_after_write : full);
+    end
+  end
 
   always_ff @(posedge write_clk) begin
     if (write_side_reset) begin

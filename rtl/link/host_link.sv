@@ -233,14 +233,15 @@ module host_link
 
   // The counters run on across the link resets that clear the pulses they count, so each
   // pulse passes two flops first. A pulse cut short by a link reset then reaches every bit
-  // of the counter alike.
+  // of the counter alike. The first flop takes nothing while the link reset is high,
+  // because the pulse flop takes its reset value only at the domain's first edge.
   /* verilator lint_off PROCASSINIT */
   logic [1:0] rx_intact_stages = '0;
   logic [1:0] tx_sent_stages   = '0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_rx) begin
-    rx_intact_stages <= {rx_intact_stages[0], rx_intact};
+    rx_intact_stages <= {rx_intact_stages[0], rx_intact && !rx_link_reset};
   end
 
   always_ff @(posedge clk_rx or posedge rx_count_reset) begin
@@ -591,7 +592,7 @@ module host_link
   end
 
   always_ff @(posedge clk_tx) begin
-    tx_sent_stages <= {tx_sent_stages[0], tx_sent};
+    tx_sent_stages <= {tx_sent_stages[0], tx_sent && !tx_link_reset};
   end
 
   always_ff @(posedge clk_tx or posedge tx_count_reset) begin

@@ -182,8 +182,8 @@ module rx_deframer
     end
   end
 
-  // Checked packets to the receive FIFO. The valid flag is a flop, because the FIFO's
-  // ready comes from a comparison of its own pointers and leaves no time for ours.
+  // Checked packets to the receive FIFO. The valid flag is a flop like the FIFO's ready,
+  // so the read enables below start from two flops.
   // A released packet always holds a word past the read pointer, so release alone
   // sets the flag, and after a word is taken the flag looks one word ahead.
   logic [BUFFER_LOG:0] read_next;

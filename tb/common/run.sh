@@ -47,21 +47,24 @@ must_fail "under four cycles of the slower clock" "$out/cdc_fifo/Vtb_cdc_fifo" +
 must_fail "under four cycles of the slower clock" "$out/cdc_pulse/Vtb_cdc_pulse" +verilator+seed+1 +short_reset
 must_fail "under four cycles of the slower clock" "$out/cdc_snapshot/Vtb_cdc_snapshot" +verilator+seed+1 +short_reset
 
-# Broken copies of the RTL: plant UNIT NAME OLD NEW [TEXT], where TEXT is part of the failure expected
+# Broken copies of the RTL: plant UNIT NAME OLD NEW [TEXT [SEED]], where TEXT is part of the failure expected
 plant() {
   python3 "$root/scripts/plant_text.py" "$rtl/$1.sv" "$3" "$4" --out "$out/plant_$2.sv"
   build "$1" "$out/plant_$2.sv" "plant_$2"
-  must_fail "${5:-FAIL}" "$out/plant_$2/Vtb_$1" +verilator+seed+1
+  must_fail "${5:-FAIL}" "$out/plant_$2/Vtb_$1" +verilator+seed+${6:-1}
 }
 
 plant cdc_fifo fifo_one_sided_reset ".reset_in(joint_reset),\n    .reset_out(read_reset_caught)" \
   ".reset_in(read_reset),\n    .reset_out(read_reset_caught)" "read_valid still high three read_clk cycles"
-plant cdc_fifo fifo_early_ready "write_running && read_running_at_write && !full" "write_running && !full" \
-  "write_ready before both sides left reset"
+# The registered ready comes a cycle after write_running, so a ready that skips the read side's running flag
+# shows only where the read side leaves reset later than that. The pairs of seed 1 have none, those of seed 2 do.
+plant cdc_fifo fifo_early_ready "write_running && read_running_at_write && !(" "write_running && !(" \
+  "write_ready before both sides left reset" 2
+plant cdc_fifo fifo_ready_after_full "((write_pointer + 1'b1) ^ read_pointer_at_write)" "(write_pointer ^ read_pointer_at_write)"
 plant cdc_fifo fifo_output_moves_on ".OCER(advance)" ".OCER(1'b1)" "expected"
 plant cdc_fifo fifo_ready_between_edges \
-  "always_ff @(posedge write_clk) begin\n    if (write_side_reset) begin\n      write_running <= 1'b0;" \
-  "always_ff @(posedge write_clk or posedge write_reset_caught) begin\n    if (write_reset_caught) begin\n      write_running <= 1'b0;" \
+  "always_ff @(posedge write_clk) begin\n    if (write_side_reset) begin\n      write_ready <= 1'b0;" \
+  "always_ff @(posedge write_clk or posedge write_reset_caught) begin\n    if (write_reset_caught) begin\n      write_ready <= 1'b0;" \
   "write_ready changed between write_clk edges"
 plant cdc_pulse pulse_one_sided_reset ".reset_in(joint_reset),\n    .reset_out(target_reset_caught)" \
   ".reset_in(target_reset),\n    .reset_out(target_reset_caught)" "pulse out with none in flight"

@@ -544,7 +544,8 @@ module card_model (
     end
   endfunction
 
-  // Counters at configuration
+  // Counters at configuration. The faults phantom_rx_packet and phantom_tx_packet count a packet that never was,
+  // as a counter that took a flop's start value would.
   initial begin
     epoch = 0;
     cause = CAUSE_CONFIG;
@@ -552,6 +553,8 @@ module card_model (
     for (int index = 0; index < 12; index++) lane_counts[index] = 0;
     protocol_errors = 0;
     clear_counters();
+    if ($test$plusargs("card_fault=phantom_rx_packet")) rx_packets = 1;
+    if ($test$plusargs("card_fault=phantom_tx_packet")) tx_packets = 1;
   end
 
   // Words from the host

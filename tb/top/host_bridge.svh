@@ -57,6 +57,7 @@
   int          idle_run;
   int          card_idle_run;
   logic [31:0] tx_queue[$];
+  int          tx_queue_words[$];
   bit          packet_started;
   logic [31:0] rx_packet[$];
   int          rx_remaining;
@@ -116,6 +117,19 @@
   int      card_numbered_since_grant;
   int      card_trains_taken;
   bit      host_debug;
+
+  // Numbered packets at the pairs in each direction, from the start of the run: when each header began, its
+  // length in words and, for the card's, its sequence number
+  realtime host_sent_at[$];
+  int      host_sent_words[$];
+  realtime card_sent_at[$];
+  int      card_sent_words[$];
+  int      card_sent_sequence[$];
+
+  // +watch_skip leaves the card's fifth numbered packet out of the record, so that the sequence check must fail
+  bit watch_skip;
+
+  initial watch_skip = $test$plusargs("watch_skip");
 
   function automatic void host_init();
     for (int lane = 0; lane < 3; lane++) begin
@@ -216,6 +230,17 @@
       endcase
       status_watch_crc = crc_word(32'hFFFFFFFF, word);
       if (status_watch_kind == STATUS) status_header_at = $realtime;
+
+      // The header's last bit was sampled 7 ns after its first began
+      if (!status_watch_lost && status_watch_kind != TRAIN) begin
+        if (watch_skip && card_sent_at.size() == 4) begin
+          watch_skip = 1'b0;
+        end else begin
+          card_sent_at.push_back($realtime - 7.0);
+          card_sent_words.push_back(status_watch_remaining + 1);
+          card_sent_sequence.push_back(int'(word[27:20]));
+        end
+      end
     end else begin
       status_watch_remaining--;
       if (status_watch_remaining > 0) begin
@@ -359,9 +384,11 @@
     word = header(kind, kind == TRAIN ? 8'hFF : 8'(tx_sequence), tag, lane, flag, count);
     crc = crc_word(32'hFFFFFFFF, word);
     tx_queue.push_back(word);
+    tx_queue_words.push_back(kind == TRAIN ? 0 : payload.size() + 2);
     foreach (payload[index]) begin
       crc = crc_word(crc, payload[index]);
       tx_queue.push_back(payload[index]);
+      tx_queue_words.push_back(0);
     end
     if (crc_error_next && kind != TRAIN) begin
       crc = crc ^ 32'h00010000;
@@ -369,6 +396,7 @@
       note($sformatf("CRC error planted in a packet of type %0d to the card", kind));
     end
     tx_queue.push_back(crc);
+    tx_queue_words.push_back(0);
     if (host_debug && kind != TRAIN) note($sformatf("host sends 0x%08x, %0d words", word, payload.size()));
     if (kind != TRAIN) begin
       tx_sequence = (tx_sequence + 1) % 256;
@@ -539,6 +567,16 @@
   // One word to the card, chosen at each word start of the host transmitter and sent at the next
   always @(host_word_strobe) host_transmit();
 
+  function automatic logic [31:0] next_queued_word();
+    int words;
+    words = tx_queue_words.pop_front();
+    if (words > 0) begin
+      host_sent_at.push_back($realtime + 8.0);
+      host_sent_words.push_back(words);
+    end
+    return tx_queue.pop_front();
+  endfunction
+
   function automatic void host_transmit();
     logic [31:0] none[$];
     longint      now_ps;
@@ -639,13 +677,13 @@
 
     // A packet starts inside a dropout only if it ends a word before the clock returns
     if (tx_queue.size() > 0 && (packet_started || dropout_words_left == 0 || tx_queue.size() < dropout_words_left)) begin
-      host_next_word = tx_queue.pop_front();
+      host_next_word = next_queued_word();
       packet_started = tx_queue.size() > 0;
       idle_run = 0;
       if (host_clock_gate) last_packet_sent = $realtime;
     end else if (host_state == HOST_UP && idle_run >= 256 && !host_quiet && tx_queue.size() == 0) begin
       queue_packet(IDLE, 8'h00, 2'd0, 1'b0, 8'd0, none);
-      host_next_word = tx_queue.pop_front();
+      host_next_word = next_queued_word();
       packet_started = 1'b1;
       idle_run = 0;
     end else begin

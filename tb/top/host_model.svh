@@ -13,10 +13,12 @@
     end
   end
 
-  // Host transmitter, its forwarded clock drifting between -200 and +200 ppm, with skew and jitter on every pair
+  // Host transmitter, its forwarded clock drifting between -200 and +200 ppm, with skew and jitter on every pair.
+  // With host_tx_enable low the pairs and the forwarded clock stay low and the host sends nothing.
   logic [31:0] host_next_word = IDLE_WORD;
   logic        host_word_strobe;
   logic        host_clock_gate = 1'b1;
+  logic        host_tx_enable = 1'b1;
 
   link_serializer #(
     .SEED(HOST_SEED),
@@ -26,7 +28,7 @@
     .JITTER_PS(175),
     .DATA_LAG_PS(500)
   ) host_tx (
-    .enable(1'b1),
+    .enable(host_tx_enable),
     .clock_gate(host_clock_gate),
     .next_word(host_next_word),
     .word_strobe(host_word_strobe),

@@ -48,6 +48,7 @@ CI = [
     ("clock_stops_no_fault", ["+short"], 1000),
     *seeded("power_up_start", [], 300, range(1, 9)),
     *seeded("power_up_link_reset", [], 300, range(1, 9)),
+    *seeded("power_up_late_host", [], 300, range(1, 9)),
     *seeded("first_objects", ["+short"], 600, range(1, 9)),
     *seeded("core_reset_objects", ["+short"], 600, range(1, 9)),
 ]
@@ -96,6 +97,7 @@ FULL = [
     ("clock_stops_no_fault", [], 1500),
     *seeded("power_up_start", [], 300, range(1, 33)),
     *seeded("power_up_link_reset", [], 300, range(1, 33)),
+    *seeded("power_up_late_host", [], 300, range(1, 33)),
     *seeded("first_objects", [], 800, range(1, 17)),
     *seeded("core_reset_objects", [], 800, range(1, 17)),
 ]
@@ -118,6 +120,8 @@ CARD_FAULTS = [
     ("early_link_up", "smoke"),
     ("clock_lost_when_trained", "watchdog_clock_stop"),
     ("clock_stopped_in_start", "clock_stops_no_fault"),
+    ("phantom_rx_packet", "power_up_late_host"),
+    ("phantom_tx_packet", "power_up_start"),
 ]
 
 TB_SOURCES = ["tb_pkg.sv", "link_serdes.sv", "tb_top.sv"]
@@ -466,6 +470,10 @@ def main():
         if args.set != "ci":
             bad.append(("repeat_switch", ["+no_switch"], "the bit never changed in the mode switch case",
                         "no_switch", r"FAIL repeat_switch: no block of an object in mode on"))
+            bad.append(("power_up_start", ["+idle_at_snapshot"], "a host keepalive at every snapshot",
+                        "idle_at_snapshot", r"FAIL power_up_start: after power-up: no moment"))
+            bad.append(("power_up_start", ["+watch_skip"], "a packet of the card left out by the watch receiver",
+                        "watch_skip", r"FAIL power_up_start: after power-up: packet 4 of the card"))
         if target == "model":
             bad += [(name, [f"+card_fault={fault}"], f"card model fault {fault}", f"fault_{fault}", rf"FAIL {name}")
                     for fault, name in CARD_FAULTS]

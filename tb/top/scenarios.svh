@@ -859,13 +859,15 @@
   int loss_total;
   int loss_rx_errors;
 
-  task automatic loss_counters_expect(input string what);
+  task automatic loss_counters_expect(input string what, input bit new_snapshot = 1'b1);
     logic [31:0] status;
     logic [31:0] value;
     int          total = 0;
     int          rx_errors = 0;
-    snapshot(status);
-    if (status[11]) fail($sformatf("%s: osc domain stale in SNAPSHOT 0x%08x", what, status));
+    if (new_snapshot) begin
+      snapshot(status);
+      if (status[11]) fail($sformatf("%s: osc domain stale in SNAPSHOT 0x%08x", what, status));
+    end
     register_read(REG_LINK_LOSSES, value);
     loss_total = int'(value);
     register_read(REG_RX_ERRORS, value);
@@ -1413,7 +1415,133 @@
     end
     register_expect(REG_FAULT, 32'h0, "FAULT after power-up");
     if (sb_irq_n === 1'b0) fail("sb_irq_n asserted after power-up");
-    loss_counters_expect("after the first training");
+    if (link_reset) begin
+      loss_counters_expect("after the first training");
+    end else begin
+      packet_counters_exact("after power-up");
+      loss_counters_expect("after the first training", 1'b0);
+    end
+  endtask
+
+  // The host's transmitter, forwarded clock included, starts 30 to 60 us after configuration, so the rx domain
+  // first runs long after the others have left reset
+  task automatic scenario_power_up_late_host();
+    int delay_ns;
+    sb_board_reset_n = 1'b1;
+    host_tx_enable = 1'b0;
+    delay_ns = random_range(30000, 60000);
+    note($sformatf("host transmitter starts %0.1f us after power-up", delay_ns / 1000.0));
+    #(delay_ns * 1.0);
+    host_tx_enable = 1'b1;
+    `WAIT_FOR(link_ready(), 300, "the first training to end")
+    note($sformatf("link up %0.1f us after power-up", link_up_time / 1000.0));
+    if (status_epochs.size() != 1 || status_epochs[0] != 0) fail($sformatf("first STATUS has epoch %0d", host_epoch));
+    expect_cause(CAUSE_CONFIG, "first STATUS after a late host start");
+    register_expect(REG_FAULT, 32'h0, "FAULT after a late host start");
+    if (sb_irq_n === 1'b0) fail("sb_irq_n asserted after a late host start");
+    packet_counters_exact("after a late host start");
+  endtask
+
+  // Link packet counters equal to the packets at the pins. The copies are taken within 16 ctrl cycles of the
+  // SNAPSHOT write, so the write's 40th SCK edge is placed where no packet crosses either way within 0.5 us of it.
+  // The card's keepalives are its own choice, so the edge goes midway between two of them, spaced as the last two
+  // seen, and the host sends its own keepalive early. A moment that turns out not to be quiet is tried again
+  // later, and the check fails if none is found 20 to 30 us after sb_link_up.
+  localparam realtime QUIET_NS = 500.0;
+
+  function automatic int packets_near(input realtime starts[$], input int words[$], input realtime moment);
+    int count = 0;
+    foreach (starts[index]) begin
+      if (starts[index] < moment + QUIET_NS && starts[index] + 8.0 * words[index] > moment - QUIET_NS) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int packets_before(input realtime starts[$], input realtime moment);
+    int count = 0;
+    foreach (starts[index]) if (starts[index] < moment) count++;
+    return count;
+  endfunction
+
+  // +idle_at_snapshot sends the host's keepalive at the edge itself, so that no moment is quiet
+  task automatic host_idle_before(input realtime moment);
+    realtime lead;
+    lead = $test$plusargs("idle_at_snapshot") ? 0.0 : 700.0;
+    wait_until(moment - lead);
+    force_idle = 1'b1;
+  endtask
+
+  task automatic packet_counters_exact(input string what);
+    realtime     earliest;
+    realtime     latest;
+    realtime     planned;
+    realtime     period;
+    realtime     moment;
+    bit          quiet;
+    int          host_near;
+    int          card_near;
+    int          rx_expected;
+    int          tx_expected;
+    logic [31:0] status;
+    logic [31:0] value;
+
+    earliest = link_up_time + 20000.0;
+    latest = link_up_time + 30000.0;
+    wait_deadline(earliest - 4500.0);
+    quiet = 1'b0;
+    while (!quiet) begin
+      int seen;
+      seen = card_sent_at.size();
+      period = seen < 2 ? 0.0 : card_sent_at[seen - 1] - card_sent_at[seen - 2];
+      if (period < 1000.0 || period > 2700.0) begin
+        fail($sformatf("%s: the card's last two packets at the pins are %0.0f ns apart, not a keepalive period", what,
+                       period));
+        return;
+      end
+      planned = card_sent_at[seen - 1] + (8.0 * card_sent_words[seen - 1] + period) / 2.0;
+      while (planned < earliest || planned < $realtime + 4100.0) planned += period;
+      if (planned > latest) begin
+        fail($sformatf("%s: no moment 20 to 30 us after sb_link_up with no packet within 0.5 us", what));
+        return;
+      end
+      fork
+        host_idle_before(planned);
+      join_none
+      wait_until(planned - 3950.0);
+      register_write(REG_SNAPSHOT, 32'h1);
+      moment = spi_last_rise;
+      wait_until(moment + QUIET_NS + 100.0);
+      host_near = packets_near(host_sent_at, host_sent_words, moment);
+      card_near = packets_near(card_sent_at, card_sent_words, moment);
+      quiet = host_near == 0 && card_near == 0;
+      note($sformatf("%s: SNAPSHOT 40th SCK edge %0.2f us after sb_link_up, %0d host and %0d card packets within 0.5 us",
+                     what, (moment - link_up_time) / 1000.0, host_near, card_near));
+      earliest = $realtime;
+    end
+
+    status = 32'h0;
+    for (int poll = 0; poll < 4 && !status[1]; poll++) register_read(REG_SNAPSHOT, status);
+    if (status[1:0] != 2'b10 || status[11:8] != 4'h0) fail($sformatf("%s: SNAPSHOT 0x%08x", what, status));
+    foreach (card_sent_sequence[index]) begin
+      if (card_sent_sequence[index] != index % 256) begin
+        fail($sformatf("%s: packet %0d of the card at the pins has sequence number %0d, so the watch lost some",
+                       what, index, card_sent_sequence[index]));
+        break;
+      end
+    end
+
+    rx_expected = packets_before(host_sent_at, moment);
+    tx_expected = packets_before(card_sent_at, moment);
+    register_read(REG_RX_PACKETS, value);
+    note($sformatf("%s: RX_PACKETS %0d, the host sent %0d numbered packets", what, value, rx_expected));
+    if (value !== 32'(rx_expected)) begin
+      fail($sformatf("%s: RX_PACKETS %0d, the host sent %0d numbered packets", what, value, rx_expected));
+    end
+    register_read(REG_TX_PACKETS, value);
+    note($sformatf("%s: TX_PACKETS %0d, the card sent %0d numbered packets", what, value, tx_expected));
+    if (value !== 32'(tx_expected)) begin
+      fail($sformatf("%s: TX_PACKETS %0d, the card sent %0d numbered packets", what, value, tx_expected));
+    end
   endtask
 
   // One IDLE packet, then idle words only, so the card's watchdog counts from the end of that packet on the pairs
@@ -1780,6 +1908,7 @@
       "repeat_abort": scenario_repeat_abort();
       "power_up_start": scenario_power_up_start(1'b0);
       "power_up_link_reset": scenario_power_up_start(1'b1);
+      "power_up_late_host": scenario_power_up_late_host();
       "watchdog_clock_stop": scenario_watchdog_clock_stop(short_form ? '{2150, 2500} : '{2150, 2200, 2300, 2400, 2500});
       "clock_stops_no_fault": scenario_clock_stops_no_fault(short_form ? '{300} : '{300, 450, 1100});
       "first_objects": scenario_first_objects(1'b0);

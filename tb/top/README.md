@@ -15,7 +15,7 @@ make -C tb/top model    # every scenario against the card model, and planted car
 
 The Verilator build takes 11 to 22 minutes on 3 cores of a loaded machine and is redone only when a source, an
 include or the command changes. In `make full` the clock stop scenarios and the 96 runs with random start values
-take about 5 minutes on their own.
+of the other scenarios take about 5 minutes on their own, and the 32 runs of power_up_late_host about 25 s more.
 
 `run.py` writes the test objects and the model's frames with repeat-table mode on and off (`prepare.py`), builds
 once into `build/top/dut`, runs the scenarios three at a time and checks each one's frames again in Python
@@ -77,7 +77,8 @@ MISO is 0 outside read data, and holds `sb_board_reset_n` low for 1 us at the st
 | lock_loss_in_start, slip_in_training | PLL lock lost during the transmit clock start of an earlier loss (first cause kept, epoch two further on); a TRAIN pattern that slips every 200 ns for 8 us (training restarts, link up within 100 us of the last slip) | |
 | watchdog_clock_stop | Link up and idle. The host's last packet (an IDLE) ends at T, only idle words follow, and the forwarded clock stops at T + 2.15, 2.2, 2.3, 2.4 and 2.5 us for 3 us. The watchdog runs out first (about T + 4.11 us), so the STATUS gives cause 2. The stop began while the receiver was trained, so FAULT reads 0x2, IRQ_STATUS bit 0 is set, `sb_irq_n` is low within 2.5 us of the stop with IRQ_ENABLE at its reset value, a loss is counted under cause 1 as well as cause 2, and the epoch advances by two | 2.15 and 2.5 us |
 | clock_stops_no_fault | Three stops of 1.904 us with 96 ns of clock between them, the first 0.3, 0.45 and 1.1 us after the host's last packet, so that the watchdog runs out in the second stop (0.1 us before its end in the first case). Cause 2, FAULT and IRQ_STATUS bit 0 clear, `sb_irq_n` never asserted, and no loss under cause 1 | 0.3 us |
-| power_up_start, power_up_link_reset | With random start values (below), `sb_board_reset_n` high throughout. The first STATUS carries epoch 0 and cause 0 and LINK_STATUS reads epoch 0, or after one 1 us pulse of `sb_link_reset_n` 50 us into the first training, epoch 1 and cause 0 with the loss counted under cause 7 | 8 seeds each |
+| power_up_start, power_up_link_reset | With random start values (below), `sb_board_reset_n` high throughout. The first STATUS carries epoch 0 and cause 0 and LINK_STATUS reads epoch 0, or after one 1 us pulse of `sb_link_reset_n` 50 us into the first training, epoch 1 and cause 0 with the loss counted under cause 7. Without the pulse, RX_PACKETS and TX_PACKETS 20 to 30 us after `sb_link_up` equal the packets at the pins | 8 seeds each |
+| power_up_late_host | With random start values, `sb_board_reset_n` high throughout, and the host's transmitter and forwarded clock started 30 to 60 us after power-up (drawn from the seed), so the rx domain first runs long after the others. The first STATUS carries epoch 0 and cause 0, FAULT reads 0, and RX_PACKETS and TX_PACKETS equal the packets at the pins | 8 seeds |
 | first_objects, core_reset_objects | With random start values, one object on each lane, `random_4k`, `text_4k`, `random_8k`, `text_8193` or `text_16385` chosen by the seed, as the first after power-up (opened within 200 us of it), and as the first after a core reset with no traffic before it and 50 us idle after the link is back | 8 seeds each, 4 KB objects |
 
 Scenarios with a loss send the objects in flight again and expect them good. The case "Each reset alone" of that
@@ -125,10 +126,21 @@ the CRC word. The 100 ns allows the flag's crossing into the oscillator domain (
 synchronizer and the pin's flop). Each run ends with a note of the range of lags seen. Rises before the first
 oscillator edge are start values and are not checked.
 
-Link counters are checked against windows, because a packet may cross the link while the copy is taken. RX_PACKETS
-must lie between the numbered packets sent before the SNAPSHOT write and those sent 400 ns after it, plus the TRAIN
-packet on the link when `sb_rx_trained` rose. TX_PACKETS includes the TRAIN packets the card sent, so it is checked
-to be at least the packets taken by the host and at most 8 more.
+Link counters are mostly checked against windows, because a packet may cross the link while the copy is taken.
+RX_PACKETS must lie between the numbered packets sent before the SNAPSHOT write and those sent 400 ns after it. TRAIN
+is never counted in either direction. The card counts a packet to the host as its header leaves, and the host when
+its CRC word arrives, so TX_PACKETS is checked to be at least the packets the host had taken before the write and at
+most 8 more than it had taken 400 ns after it.
+
+After power-up (power_up_start and power_up_late_host) both counters must equal the packets at the pins exactly.
+The host counts the numbered packets it puts on the pairs, and the watch receiver counts the headers of the card's
+numbered packets, whose sequence numbers must run from 0 without a gap. Every domain copies its counters within 16
+ctrl cycles of the SNAPSHOT write, so we place the write's 40th SCK edge where no packet crosses either way within
+0.5 us of it. The card's keepalives are its own choice, so the edge goes midway between two of them, spaced as the
+last two seen at the pins, and the host sends its own keepalive 0.7 us before the edge instead of after 256 idle
+words. Once the edge is 0.5 us past, the packets at the pins around it are checked. If one came too close, the
+snapshot is taken again later, and the scenario fails if no quiet edge falls 20 to 30 us after `sb_link_up`.
+RX_PACKETS must then equal the numbered packets the host sent before the edge, and TX_PACKETS those the card sent.
 
 ## Random start values
 
@@ -143,6 +155,7 @@ shows in the log. A `%Error` line fails any run.
 |---|---|---|
 | power_up_start | seeds 1 to 8 | seeds 1 to 32 |
 | power_up_link_reset | seeds 1 to 8 | seeds 1 to 32 |
+| power_up_late_host | seeds 1 to 8 | seeds 1 to 32 |
 | first_objects | seeds 1 to 8, 4 KB objects | seeds 1 to 16, 4 to 16 KB |
 | core_reset_objects | seeds 1 to 8, 4 KB objects | seeds 1 to 16, 4 to 16 KB |
 
@@ -166,7 +179,7 @@ netlist is not the RTL, and its unknown values can spread differently from the R
 The run without the board reset also checks start values. `run.py` adds a block to every module of the netlist that
 reads each flip-flop 1 ns into the run, before any clock edge. A flip-flop with a declared value must hold exactly
 that value, and one without must be unknown in every bit, because a synchronizer that starts asserted gives no reset
-edge. The netlist has 3,530 flip-flops. The ECP5 flop model in `sim/ecp5/TRELLIS_FF.v` declares its power-up value
+edge. The netlist has 3,560 flip-flops. The ECP5 flop model in `sim/ecp5/TRELLIS_FF.v` declares its power-up value
 on `Q`, because a value set in an initial block is an event at time 0, which would give the osc and core domains a
 reset edge at time 0 through the last stages of `reset_sync_copies` and start 168 flip-flops at their reset values.
 The run gives no flip-flop a start value of its own. The bad input for the check is a copy of the checked netlist in which the framer's `state` is given a start
@@ -190,7 +203,7 @@ on the oscillator, because the scenarios check resets, losses and training at th
 | Dispatcher | OPEN checks in the documented order with six frames per lane, ten input entries per lane (a DATA packet that finds them held is an overrun, cause 15), and DATA before its lane's full grant dropped with no entry. PROTOCOL_ERRORS counts the documented events. |
 | Registers | A frame whose CS_N fell in a ctrl reset is ignored to its end. A snapshot copies each domain out of reset, and sets the stale bit of any other after 20.5 us. Counters are cleared by the resets of their own domains only. |
 
-`make model` runs every scenario against it and then sixteen copies with one rule broken each
+`make model` runs every scenario against it and then eighteen copies with one rule broken each
 (`+card_fault=NAME`), each of which must fail the scenario named for it in `run.py`. Two changes to the scenarios
 came with the model. reset_link now checks the sideband against the 100 ns of the interface document instead of
 0.2 us. The soft reset scenarios check the loss against the 200 ns of the interface document instead of 220 ns.
@@ -210,6 +223,10 @@ old ones. The run and the scenarios that catch each fault are in `runs/2026-12-2
 | A start value the RTL does not declare, on the framer's `state` | the start-value check of the four-state run | `make`, every run |
 | Card faults `early_link_up` (`sb_link_up` with the STATUS header, 31 ns ahead of its CRC word), `clock_lost_when_trained` (rx_clock_lost only while the receiver is still trained) and `clock_stopped_in_start` (the monitor misses the forwarded clock while the receive side is held after a loss, as one behind a stopped ECLKSYNCB would) | the `sb_link_up` check in smoke, watchdog_clock_stop and clock_stops_no_fault | `make model` |
 | Card faults: a flipped frame byte, END length one too long, an END sent twice, a full grant of 11, no keepalive, a skipped sequence number, a good END after a loss, no END aborts after a loss, a repeated epoch, retraining in 120 us, COMPRESSION kept through a ctrl reset, the link reset pin taken after 12 samples, a soft reset bit seen 195 ns late | frame compare, length check, exactly-one-end check, grant check, idle-run check, sequence check, loss checks, epoch check, retrain time, register check, sideband bound, soft reset bound | `make model` |
+| Card faults `phantom_rx_packet` and `phantom_tx_packet` (RX_PACKETS or TX_PACKETS at 1 after configuration) | the exact packet counts of power_up_late_host and power_up_start | `make model` |
+| The host's keepalive sent at the SNAPSHOT edge itself (`+idle_at_snapshot` on power_up_start), so that no edge is quiet | the search for a quiet edge, which must fail and not skip | `make full` and `make model` |
+| The card's fifth numbered packet left out of the watch receiver's record (`+watch_skip` on power_up_start) | the sequence check of the watch receiver's record | `make full` and `make model` |
+| The card's keepalives dropped (`+card_fault=drop_keepalive` on power_up_start), and the rx domain left out of the snapshot in a card model edited for the run | the keepalive spacing and the SNAPSHOT done check before the exact packet counts | by hand |
 | Host model errors while it was brought up: a CRC over a cut TRAIN, a dropout that cut a packet, RX_PACKETS outside a window that missed a keepalive | CRC, sequence and counter checks | by hand |
 
 ## Results
@@ -242,6 +259,14 @@ on the RTL of this tree.
 | Range checks of the table builder and encoder | every run with random start values, at the first core clock edges (20.11 to 20.16 us), in reset | the simulation checks in `tab_code.sv` and `encoder.sv` judged registers of a pipeline that has no reset, before the core domain's reset state had reached them |
 | Start values in the four-state run | xcheck with no board reset: 168 of 3,530 flip-flops | `sim/ecp5/TRELLIS_FF.v` set `Q` in an initial block; it now declares it |
 | LINK_STATUS in the four-state run | both xcheck runs, once the flop model declares its value: LINK_STATUS reads 0x0000xx00 and MISO is unknown | the same `first_release` in `supervisor.sv`, which took the unknown `rx_state` at the first edge and made the epoch and cause unknown |
+
+The exact packet counts after power-up were seen to fail on the RTL before the first stage of each packet counter
+was made to take nothing while its link reset is high, and pass with that change. Every miss was one packet too many.
+
+| Check | Runs (seeds 1 to 32) | Cause |
+|---|---|---|
+| RX_PACKETS after power-up | 13 read against 12 packets sent: power_up_start seeds 5, 6, 9, 12, 14, 15, 19, 26, 30 and 31, power_up_late_host the same and 11, 13, 16, 17, 20 and 24 | `rx_intact_stages` and `tx_sent_stages` in `host_link.sv`, which have no reset, took the start value of the pulse flop at their domain's first edge, before that flop's asynchronous reset had acted, and the counter counted it once out of reset |
+| TX_PACKETS after power-up | 15 read against 14 packets sent: both scenarios, seeds 5, 9, 10, 11, 19, 21, 23, 26, 28 and 30 | the same |
 
 ## Not covered
 

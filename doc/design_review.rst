@@ -325,9 +325,8 @@ specification's memory protection section answers each row. The tests wait for t
 Defects after release 1.1
 -------------------------
 
-Five defects of the release 1.1 RTL were found after it was placed and routed, each with a failing case. They were
-mended in one change of the RTL, and a search for the same causes found more cases of the first, which were mended
-with it.
+Seven defects were found in the RTL after release 1.1 was placed and routed, each with a failing case. A search for
+the same causes found more cases of the first, which were mended with it.
 
 .. list-table::
    :header-rows: 1
@@ -385,3 +384,19 @@ with it.
        range checks wait 32 cycles from the start of the simulation.
      - ``tb/lane`` random-initialization runs (12 seeds in CI, 64 in the full form) and the top-level
        ``first_objects`` and ``core_reset_objects``.
+   * - RD-6
+     - minor
+     - With random start values, the flop in front of RX_PACKETS or TX_PACKETS took the start value of the pulse
+       flop at its domain's first edge, before that flop's reset had acted, and the counter read one packet too many
+       until the next board reset.
+     - The first flop in front of each counter takes nothing while the link reset of its pulse is high.
+     - Top-level ``power_up_start`` and ``power_up_late_host``: both counters after power-up against the packets at
+       the pins, with the host running from configuration and starting 30 to 60 us later (35 of 64 runs fail on
+       commit 7c19f0f).
+   * - RD-7
+     - minor
+     - The receive FIFO's synchronous side reset lengthened its write-ready logic, and the deframer's read enables
+       hung on it, so the host link alone missed 170 MHz on rx on two of three seeds.
+     - The asynchronous FIFO's write ready is a flop, set from the fill after the cycle's write.
+     - ``make link-timing``, seeds 1 to 3 (160.23 and 151.47 MHz on commit 7c19f0f), and ``tb/common`` with a
+       planted full flag that ignores the cycle's write.

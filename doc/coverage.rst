@@ -71,10 +71,10 @@ What is not measured
 Results
 -------
 
-The release run of commit 2aacbdc (``runs/2026-12-22-release-2aacbdc.md``) counted 4,222 of 4,236 lines, 99.7%,
+The release run of commit 36e55ce (``runs/2026-12-22-release-36e55ce.md``) counted 4,227 of 4,241 lines, 99.7%,
 in its ``coverage-full`` part, with every testbench of the form passing, and missed the fourteen lines listed below.
-``make coverage-full`` on commit 648a832 had counted 4,152 of 4,167 lines, the release 1.1 run 4,133 of 4,148, and
-release 1.0's 3,969 of 3,985.
+The release run of commit 2aacbdc had counted 4,222 of 4,236 lines, ``make coverage-full`` on commit 648a832 4,152 of
+4,167, the release 1.1 run 4,133 of 4,148, and release 1.0's 3,969 of 3,985.
 
 The folder table below is older. It comes from ``scripts/coverage.py --form full`` on a working tree based on commit
 5e46aac, before repeat-table mode, when the top-level testbench still failed its ``slip`` scenario (its coverage counts
@@ -108,10 +108,10 @@ during the transmit edge clock start sequence, and a bit-slip search that fails 
 Lines not covered
 -----------------
 
-Fourteen lines were not run in the full form of the release run of commit 2aacbdc. Only the two training restarts
+Fourteen lines were not run in the full form of the release run of commit 36e55ce. Only the two training restarts
 can be reached from the pins as the RTL stands.
 
-.. list-table:: Lines not covered, full form, commit 2aacbdc
+.. list-table:: Lines not covered, full form, commit 36e55ce
    :header-rows: 1
    :widths: 35 65
 

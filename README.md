@@ -77,15 +77,16 @@ only when the content of its inputs changes.
 
 ## Status
 
-Release 1.1 (ID 0x5A530011) with the core-clock work that followed it and the mends of five defects found after it
+Release 1.1 (ID 0x5A530011) with the core-clock work that followed it and the mends of seven defects found after it
 (the link FIFOs' asynchronous ready at a loss and the same cause elsewhere, the link-up rise, the supervisor's start,
-the receive clock monitor after a watchdog loss, and simulation checks on unused pipeline slots). The figures of this
-section come from `make -j6 release` in a fresh clone of commit 2aacbdc with an empty `build/` and HOME
-(`runs/2026-12-22-release-2aacbdc.md`), unless another run record is named beside them. Its `link-timing` part
-failed (see Open). Later commits change only the top-level testbench and the ECP5 flop model it simulates with, and
-documents and the generated hand-off tables and budgets, which that run wrote; the new top-level tests ran on commit
-9fce062 on their own, as the record says. Release 1.2 (memory protection) is specified ahead of its RTL and not built
-(see Open). The earlier release runs are `runs/2026-12-21-release-d07eaa2.md` and `runs/2026-12-21-release-1.1.md`.
+the receive clock monitor after a watchdog loss, simulation checks on unused pipeline slots, the packet counters'
+start and the host link's receive margin). The figures of this section come from `make -j6 release` in a fresh clone
+of commit 36e55ce with an empty `build/` and HOME (`runs/2026-12-22-release-36e55ce.md`), in which all 22 parts
+passed, unless another run record is named beside them. Later commits change only the top-level testbench,
+documents, and the generated hand-off tables and budgets, which that run wrote; the testbench's new checks ran on
+their own against the RTL of commit 36e55ce, as the record says. Release 1.2 (memory protection) is specified ahead
+of its RTL and not built (see Open). The earlier release runs are `runs/2026-12-22-release-2aacbdc.md`,
+`runs/2026-12-21-release-d07eaa2.md` and `runs/2026-12-21-release-1.1.md`.
 
 Met:
 
@@ -107,23 +108,26 @@ Met:
 
   | Clock (MHz) | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
   |---|---|---|---|---|---|
-  | core | 75 | 79.65 | 80.15 | 90.25 | 82.14 |
-  | rx | 125 | 154.87 | 169.81 | 157.78 | 152.44 |
-  | tx | 125 | 154.37 | 153.14 | 170.50 | 151.10 |
-  | ctrl | 50 | 125.20 | 130.91 | 127.84 | 135.50 |
-  | osc | 100 | 117.00 | 115.21 | 125.20 | 126.28 |
+  | core | 75 | 77.35 | 84.32 | 86.04 | 89.41 |
+  | rx | 125 | 146.33 | 151.84 | 153.59 | 164.20 |
+  | tx | 125 | 147.65 | 159.57 | 154.25 | 161.71 |
+  | ctrl | 50 | 140.73 | 134.99 | 138.52 | 135.34 |
+  | osc | 100 | 128.77 | 127.26 | 131.67 | 119.37 |
 
-  The core clock keeps 79.65 MHz or better on every seed, against 86.66 MHz at worst before the reset mends and
-  76.94 MHz in release 1.1; its worst paths run from the dispatcher and the loss flop into the merger's receive
-  credit count with 10.2 to 10.4 ns of wire. The oscillator clock keeps 1.32 ns at worst (0.88 ns before). The design
-  takes 61,653 TRELLIS_COMB (73.7%), 33,790 flip-flops, 154 DP16KD and 36 MULT18X18D. Runs 15 and 16 are the mended
-  RTL's own runs (`runs/2026-12-21-full-pnr-15.md`, `-16.md`). Runs 12 to 14 record the core clock's causes and fixes (`runs/2026-12-21-full-pnr-12.md` to `-14.md`): the dispatcher's header decode picks by lane last,
+  The core clock keeps 77.35 MHz or better on every seed, against 79.65 MHz in the run of commit 2aacbdc, 86.66 MHz
+  before the reset mends and 76.94 MHz in release 1.1; its worst path on seed 1 runs from lane 0's abort flop through
+  the merger's lane-started decode into the dispatcher's frame-started enables with 11.0 ns of wire. The oscillator
+  clock keeps 1.62 ns at worst. The design takes 61,708 TRELLIS_COMB (73.8%), 33,792 flip-flops, 154 DP16KD and 36
+  MULT18X18D. Runs 15 and 16 are the first reset mends' own runs (`runs/2026-12-21-full-pnr-15.md`, `-16.md`). Runs 12 to 14 record the core clock's causes and fixes (`runs/2026-12-21-full-pnr-12.md` to `-14.md`): the dispatcher's header decode picks by lane last,
   the lanes' abort leaves the dispatcher from a flop of its own, the match finder's late literal flag drives one
   flop, the ring's per-object state is off the reset, the supervisor's rx start takes its hold from a flop, and the
   receive slice and each lane's reset copy are placed by the logic they feed.
 - Units alone at 100 MHz out of context, every seed passing (seeds 1 to 3): match finder 118.84 to 121.46, encoder
   138.97 to 139.53, table builder 122.61 to 128.37, XXH64 114.19 to 131.46, core-side logic 110.90 to 114.31, one
   lane 108.31 to 109.12 MHz.
+- The host link alone on the frozen pins with its clocks a third above their targets: rx 176.21, 183.62 and 180.57,
+  tx 198.41, 195.66 and 197.39 MHz against 170 on seeds 1 to 3 (`make link-timing`), now that the asynchronous
+  FIFO's write ready is a flop.
 - Hold: a design built to violate hold makes nextpnr report it and the flow fail, and a clock made in logic, whose
   hold nextpnr gets wrong, fails the flow too (`runs/2026-12-20-hold-demo.md`, `make hold-demo`).
 - Clock crossings: every crossing of the routed design is listed with its synchronizer and bounded in the routed
@@ -131,15 +135,17 @@ Met:
   synchronizer missing from the netlist, fails the script
   (`doc/generated/crossings.rst`).
 - Reset paths: no flop of the packed or routed netlist takes a signal from a reset that asserts asynchronously and
-  does not clear it (`scripts/reset_paths.py`, in `make test` and the hand-off; 10,000 flops judged, 23,790 without a
+  does not clear it (`scripts/reset_paths.py`, in `make test` and the hand-off; 10,002 flops judged, 23,790 without a
   reset not judged). On commit 29bdd7b it flags 12 groups, the transmit FIFO's core side among them. Every
   asynchronous FIFO, pulse and snapshot crossing takes its joint reset on each side through its synchronizer and two
   more flops as a synchronous reset, so its outputs change only at its own clock edges (`tb/common` checks this).
 - Random start values: the lane's first object after power-up and after a core reset on 64 seeds (`make -C tb/lane
   full`, 768 runs), and at the top level the first STATUS after power-up with and without a link reset pulse (32
   seeds each) and the first objects after power-up and after a core reset (16 seeds each), every frame equal to the
-  model's (`make top-full` on commit 9fce062). The four-state run gives no flip-flop a start value other than its
-  declared one.
+  model's (`make top-full`). RX_PACKETS and TX_PACKETS after power-up equal the packets at the pins exactly, with the
+  host running from configuration and starting 30 to 60 us later (`power_up_start` and `power_up_late_host`, 32 seeds
+  each, in `make top-full` on commit a82d4cc; 35 of the 64 runs fail on the RTL of commit 7c19f0f). The four-state
+  run gives no flip-flop a start value other than its declared one.
 - `sb_link_up` rises after the STATUS's CRC word has left the pins, checked at every training of every top-level
   scenario, and a forwarded clock that stops while the receiver is trained sets `rx_clock_lost` and counts a cause-1
   loss even when the receive watchdog runs out first (`watchdog_clock_stop`), while three stops of 1.904 us set no
@@ -154,12 +160,13 @@ Met:
   and staggered (`make rate-full`; the release run gave the same figures as `runs/2026-12-21-rate-repeat.md`, made on
   commit 2cb679f). Through the pins every lane took 262,151 bytes of
   hard and random data at 1.0000 per object and 0.9992 from first to last byte (`make rate-pins`).
-- The top-level testbench on the pins: every run of the full set passes (146 of 146 on commit 9fce062, the seeded
-  runs included), with frames from all three lanes equal to the model's in the mode of each object, the slip of any
-  size reported as loss of word alignment, every frame in flight at a loss ended with abort, each reset alone, the
+- The top-level testbench on the pins: every run of the full set passes (180 of 180 with the exact packet counts,
+  `make top-full` on commit a82d4cc, the seeded runs and the two bad inputs of the new check included; 146 of 146 in
+  the release run before them), with frames from all three lanes equal to the model's in the mode of each object,
+  the slip of any size reported as loss of word alignment, every frame in flight at a loss ended with abort, each reset alone, the
   register rules and retraining under 100 us (`make top-full`). Against its own card model every run passes and each
-  of its 16 planted card faults is caught (`make card-model` on commit 9fce062, 158 passed; the card model's earlier
-  record is `runs/2026-12-21-card-model.md`).
+  of its 18 planted card faults is caught (194 passed with the new checks, run on their own as the release record
+  says; the card model's earlier record is `runs/2026-12-21-card-model.md`).
 - The Murphi message model of the host link passes with a lane abort at any point and catches its sixteen planted
   protocol bugs (`make model`, `runs/2026-12-21-murphi-lane-abort.md`).
 - The receive path's latency of 8 rx cycles, 9 for a pair delayed by a word, is checked by `make -C tb/link` on
@@ -170,16 +177,15 @@ Met:
 - The netlist smoke test: the smoke scenario on yosys's netlist of the whole design gives the RTL's frames in three
   collision modes, and the match finder's same-address cases pass on the RTL and the synthesized units (`make
   netlist`, `make same-address`).
-- Line coverage of the RTL from the Verilator testbenches: 99.6% of the lines (4,152 of 4,167), with the fifteen lines
-  not covered listed with their reasons (`doc/coverage.rst`, `make coverage-full` on commit 648a832, run on its own
-  after the release run's coverage part failed on a missing helper).
+- Line coverage of the RTL from the Verilator testbenches: 99.7% of the lines (4,227 of 4,241), with the fourteen
+  lines not covered listed with their reasons (`doc/coverage.rst`, the release run's `coverage-full` part).
 - The golden image places and routes on the frozen pins, and the flash image with the product and golden images
   passes its layout check (`runs/2026-12-20-golden-pnr.md`, `doc/flash.rst`, `make flash`).
 - `make -j6 release` installs what is missing, runs every part whatever the others give and ends with a table of
   parts and results. It also runs the table builder's and encoder's size against the release 1.0 baseline, the
   ratio table against the committed one, the card model, and the register and host link testbenches' planted faults.
-- CI (`bash .ci/run` in a fresh clone with an empty HOME) passed on commit 9fce062 in 24 min 52 s, on a machine
-  shared with the release run, and on commit 4df5906 in 29 min 16 s with nothing else running.
+- CI (`bash .ci/run` in a fresh clone with an empty HOME) passed on commit 06f528b in 13 min 16 s and on commit
+  a82d4cc in 14 min 21 s, on the machine of the release run and beside other runs.
 - The RTL changed since release 1.0 was read a second time against the specification and the interface document,
   apart from the work that wrote it, and no fault could be shown (`doc/design_review.rst`, "Second reading"). It read
   in full the repeat decision and held records, the table builder, description, state-table and back-end sequencer
@@ -200,30 +206,26 @@ Open:
   specified without it and the configuration memory is not covered.
 - `make -C tb/registers sideband-edges` fails (6 of 115 checks) on a one-cycle rise of `sb_link_up` as a loss is
   declared (see the known issues).
-- CI takes 25 to 29 minutes, over the twenty it aims at (10 min 35 s on commit 2e99f81). The top-level testbench's
-  Verilator build, now made with `--x-initial unique --x-assign unique` for the random-start runs, took 1,241 s
-  against 639 s in `make -C tb/top` on the RTL of commit 29bdd7b with and without the new testbench, on a shared
-  machine, and the new runs took 272 s against 180 s there; the reset-path check adds about 10 s (7.3 s in `make
-  reset-paths` with synthesis done). Which of the two flags costs the build time was not measured.
-- The host link alone on the frozen pins misses its 170 MHz margin on rx on two of three seeds: rx 160.23, 178.19 and
-  151.47 MHz, tx 221.53, 204.79 and 223.16 MHz (`make link-timing`, the release run's failed part; 182.88, 179.47
-  and 175.81 MHz on rx before the reset mends). The worst rx path runs from the receive FIFO's write pointer through
-  its full compare and write enable into the deframer's read pointer enables, five logic levels with 4.7 to 5.1 ns
-  of wire. In the whole design rx keeps 152.44 MHz or better on all four seeds against its 125 MHz.
+- CI time against the twenty minutes it aims at: 13 min 16 s and 14 min 21 s on commits 06f528b and a82d4cc on the
+  machine of the release run (the top-level testbench 857 s of the second), but 24 min 52 s and 29 min 16 s on commits 9fce062 and 4df5906 on an
+  earlier machine, where the top-level testbench's Verilator build, made with `--x-initial unique --x-assign unique`
+  for the random-start runs, took 1,241 s against 639 s without them. Which of the two flags costs the build time
+  was not measured, and the time on the machine that runs CI is not known here.
 
 ## Known issues
 
 Targets and parts:
 
-- Logic against the plan's 52,500 LUTs: 61,653 TRELLIS_COMB (73.7% of the device) in the release run of 2aacbdc,
-  about 17% over, 61,283 in the release run of d07eaa2, 61,087 in release 1.1, 59,874 in release 1.0 and 64,840 in run 5 before the lane's back end was
+- Logic against the plan's 52,500 LUTs: 61,708 TRELLIS_COMB (73.8% of the device) in the release run of 36e55ce,
+  about 18% over, 61,653 in the release run of 2aacbdc, 61,283 in the release run of d07eaa2, 61,087 in release 1.1, 59,874 in release 1.0 and 64,840 in run 5 before the lane's back end was
   reduced. A lane alone packs to about 17,350 TRELLIS_COMB against 15,100 (`runs/2026-12-20-logic-use.md`, before the mode). The table builder uses 3
   multipliers that the plan did not give it, and XXH64 6 of its 8; the total is 36, as planned. The block RAMs came
   to 154, the plan's total.
-- The core clock now keeps the least margin of the five: 79.65 MHz on seed 1 (0.78 ns), on the dispatcher's and the
-  loss flop's paths into the merger's receive credit count with 10.2 to 10.4 ns of wire. Run 16, on the RTL before
-  the snapshot crossing's last mend, gave 88.84 MHz or better on every seed with the same floorplan. The oscillator
-  clock keeps 1.32 ns at worst (115.21 MHz on seed 2), on the loss decode into reset synchronizers' set pins.
+- The core clock keeps the least margin of the five: 77.35 MHz on seed 1 (0.41 ns), on lane 0's abort flop through
+  the merger's lane-started decode into the dispatcher's frame-started enables with 11.0 ns of wire, a path that the
+  placement, not the logic, put first. The run of commit 2aacbdc gave 79.65 MHz on seed 1 and run 16 88.84 MHz or
+  better on every seed, with the same floorplan. The oscillator clock keeps 1.62 ns at worst (119.37 MHz on seed 4),
+  on the loss decode into the loss flop.
 - Repeat-table mode's decision runs beside the spread and forms the cost difference on one shared multiplier, so
   every code is still spread into the scratch RAM; only its state-table writes are skipped. The decision pass outlasts
   the spread only in blocks of fewer than 256 sequences. In `make -C tb/table_builder measure` on commit 38a66c8 it
@@ -268,6 +270,8 @@ Specification and interface:
 - The FIFO, pulse and snapshot crossings need each reset to last at least four cycles of the slower clock. Every
   reset in the slice lasts far longer (a loss holds the link for 16 oscillator cycles), but no check of the flow
   enforces it; `tb/common` refuses shorter resets in simulation only.
+- The asynchronous FIFO's write ready comes from a flop, so it rises one write cycle after both sides run and one
+  cycle after the synchronized read pointer shows a free place. The FIFO still fills to its depth.
 - The snapshot crossing's ready stays high while its pending flag is held in reset and for two target cycles after
   the target reset falls, and a request then is ignored. The register block never requests in that time.
 - The receive start sequence waits for 32 toggles of the divided receive clock with no gap, so a loss that comes
@@ -285,6 +289,14 @@ Verification:
   reset clears asynchronously. It decides implication between resets from their roots only, not through the logic
   that drives the roots, it stops at block RAMs, and flops whose synchronous reset synthesis folded into their logic
   are judged by the reset nets found there. It has no waivers.
+- No check of the flow looks for a flop that takes a start value at the first edge of its domain. The search for the
+  packet counters' cause elsewhere was a listing of the elaborated RTL read by hand and not kept, and the random-start
+  runs judge only what their scenarios read: the first STATUS, LINK_STATUS, FAULT, the loss and packet counters and
+  the first frames. A probe that also read IRQ_STATUS, the lane counters and PROTOCOL_ERRORS after power-up found
+  them right on 32 runs and is not in the tree.
+- The CDC testbench's plant of a write ready that ignores the read side's running flag is caught only with the clock
+  pairs of seed 2, because the registered ready comes a cycle after the write side's own flag and seed 1's pairs
+  release the read side within that cycle.
 - The random-start runs are two-state (Verilator draws 0 or 1 per bit), and a seed's start values move with any
   change to the RTL's variables, so the sets are kept large rather than tied to particular seeds. The lane's range
   checks wait a fixed 32 cycles from the start of the simulation rather than for the reset.

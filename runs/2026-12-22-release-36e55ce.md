@@ -107,7 +107,8 @@ A probe not kept in the tree also read IRQ_STATUS and the lane counters and PROT
 runs each of `power_up_start` and `power_up_link_reset` on this commit's RTL: IRQ_STATUS read 0x4 (the link rise
 alone) and every counter 0 in all 32.
 
-## Not run
-
-The full top-level set with the new checks (`make top-full` on commit 34a30a4) outside the two new scenarios, and the
-netlist smoke test with the new testbench. The Murphi models (`model` part) and the golden image ran unchanged.
+After this run, `make top-full` in a fresh clone of commit a82d4cc, whose RTL is this commit's and whose testbench
+holds the new checks, passed 180 of 180 (the 146 runs of before, the 32 of `power_up_late_host` and the two bad
+inputs of the new check), and `make netlist` there passed 5 of 5. A first attempt at both in one clone failed
+to build, because the two builds of the top-level testbench shared its build folder; each then ran in a clone of its
+own.

@@ -1386,13 +1386,23 @@
   // 10. Start values, and the forwarded clock lost after the receive watchdog
 
   // Power-up with sb_board_reset_n high throughout, and optionally one 1 us pulse of sb_link_reset_n in the first
-  // training. With any start values the first STATUS carries cause 0, and its epoch counts the pulse alone.
-  task automatic scenario_power_up_start(input bit link_reset);
+  // training, or the host's transmitter, forwarded clock included, started 30 to 60 us after configuration, so that
+  // the rx domain first runs long after the others have left reset. With any start values the first STATUS carries
+  // cause 0, and its epoch counts the pulse alone.
+  task automatic scenario_power_up_start(input bit link_reset, input bit late_host = 1'b0);
     logic [31:0] value;
     int          epoch;
     sb_board_reset_n = 1'b1;
     pulse_on_fall = 1'b0;
     epoch = link_reset ? 1 : 0;
+    if (late_host) begin
+      int delay_ns;
+      host_tx_enable = 1'b0;
+      delay_ns = random_range(30000, 60000);
+      note($sformatf("host transmitter starts %0.1f us after power-up", delay_ns / 1000.0));
+      #(delay_ns * 1.0);
+      host_tx_enable = 1'b1;
+    end
     // The host resets its own receiver with the pulse, because the card's TRAIN stops in the middle of a packet
     if (link_reset) begin
       #50000.0;
@@ -1421,25 +1431,6 @@
       packet_counters_exact("after power-up");
       loss_counters_expect("after the first training", 1'b0);
     end
-  endtask
-
-  // The host's transmitter, forwarded clock included, starts 30 to 60 us after configuration, so the rx domain
-  // first runs long after the others have left reset
-  task automatic scenario_power_up_late_host();
-    int delay_ns;
-    sb_board_reset_n = 1'b1;
-    host_tx_enable = 1'b0;
-    delay_ns = random_range(30000, 60000);
-    note($sformatf("host transmitter starts %0.1f us after power-up", delay_ns / 1000.0));
-    #(delay_ns * 1.0);
-    host_tx_enable = 1'b1;
-    `WAIT_FOR(link_ready(), 300, "the first training to end")
-    note($sformatf("link up %0.1f us after power-up", link_up_time / 1000.0));
-    if (status_epochs.size() != 1 || status_epochs[0] != 0) fail($sformatf("first STATUS has epoch %0d", host_epoch));
-    expect_cause(CAUSE_CONFIG, "first STATUS after a late host start");
-    register_expect(REG_FAULT, 32'h0, "FAULT after a late host start");
-    if (sb_irq_n === 1'b0) fail("sb_irq_n asserted after a late host start");
-    packet_counters_exact("after a late host start");
   endtask
 
   // Link packet counters equal to the packets at the pins. The copies are taken within 16 ctrl cycles of the
@@ -1908,7 +1899,7 @@
       "repeat_abort": scenario_repeat_abort();
       "power_up_start": scenario_power_up_start(1'b0);
       "power_up_link_reset": scenario_power_up_start(1'b1);
-      "power_up_late_host": scenario_power_up_late_host();
+      "power_up_late_host": scenario_power_up_start(1'b0, 1'b1);
       "watchdog_clock_stop": scenario_watchdog_clock_stop(short_form ? '{2150, 2500} : '{2150, 2200, 2300, 2400, 2500});
       "clock_stops_no_fault": scenario_clock_stops_no_fault(short_form ? '{300} : '{300, 450, 1100});
       "first_objects": scenario_first_objects(1'b0);

@@ -144,8 +144,8 @@ Met:
   seeds each) and the first objects after power-up and after a core reset (16 seeds each), every frame equal to the
   model's (`make top-full`). RX_PACKETS and TX_PACKETS after power-up equal the packets at the pins exactly, with the
   host running from configuration and starting 30 to 60 us later (`power_up_start` and `power_up_late_host`, 32 seeds
-  each, in `make top-full` on commit a82d4cc; 35 of the 64 runs fail on the RTL of commit 7c19f0f). The four-state
-  run gives no flip-flop a start value other than its declared one.
+  each, in `make top-full` on commit a82d4cc; 35 of the 64 runs fail on the RTL of commit 7c19f0f, as
+  `tb/top/README.md` records). The four-state run gives no flip-flop a start value other than its declared one.
 - `sb_link_up` rises after the STATUS's CRC word has left the pins, checked at every training of every top-level
   scenario, and a forwarded clock that stops while the receiver is trained sets `rx_clock_lost` and counts a cause-1
   loss even when the receive watchdog runs out first (`watchdog_clock_stop`), while three stops of 1.904 us set no

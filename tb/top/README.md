@@ -78,7 +78,7 @@ MISO is 0 outside read data, and holds `sb_board_reset_n` low for 1 us at the st
 | watchdog_clock_stop | Link up and idle. The host's last packet (an IDLE) ends at T, only idle words follow, and the forwarded clock stops at T + 2.15, 2.2, 2.3, 2.4 and 2.5 us for 3 us. The watchdog runs out first (about T + 4.11 us), so the STATUS gives cause 2. The stop began while the receiver was trained, so FAULT reads 0x2, IRQ_STATUS bit 0 is set, `sb_irq_n` is low within 2.5 us of the stop with IRQ_ENABLE at its reset value, a loss is counted under cause 1 as well as cause 2, and the epoch advances by two | 2.15 and 2.5 us |
 | clock_stops_no_fault | Three stops of 1.904 us with 96 ns of clock between them, the first 0.3, 0.45 and 1.1 us after the host's last packet, so that the watchdog runs out in the second stop (0.1 us before its end in the first case). Cause 2, FAULT and IRQ_STATUS bit 0 clear, `sb_irq_n` never asserted, and no loss under cause 1 | 0.3 us |
 | power_up_start, power_up_link_reset | With random start values (below), `sb_board_reset_n` high throughout. The first STATUS carries epoch 0 and cause 0 and LINK_STATUS reads epoch 0, or after one 1 us pulse of `sb_link_reset_n` 50 us into the first training, epoch 1 and cause 0 with the loss counted under cause 7. Without the pulse, RX_PACKETS and TX_PACKETS 20 to 30 us after `sb_link_up` equal the packets at the pins | 8 seeds each |
-| power_up_late_host | With random start values, `sb_board_reset_n` high throughout, and the host's transmitter and forwarded clock started 30 to 60 us after power-up (drawn from the seed), so the rx domain first runs long after the others. The first STATUS carries epoch 0 and cause 0, FAULT reads 0, and RX_PACKETS and TX_PACKETS equal the packets at the pins | 8 seeds |
+| power_up_late_host | With random start values, `sb_board_reset_n` high throughout, and the host's transmitter and forwarded clock started 30 to 60 us after power-up (drawn from the seed), so the rx domain first runs long after the others. Otherwise the same checks as power_up_start without the pulse | 8 seeds |
 | first_objects, core_reset_objects | With random start values, one object on each lane, `random_4k`, `text_4k`, `random_8k`, `text_8193` or `text_16385` chosen by the seed, as the first after power-up (opened within 200 us of it), and as the first after a core reset with no traffic before it and 50 us idle after the link is back | 8 seeds each, 4 KB objects |
 
 Scenarios with a loss send the objects in flight again and expect them good. The case "Each reset alone" of that
